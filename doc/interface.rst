@@ -1,0 +1,320 @@
+Siaya-CR interface
+==================
+
+Siaya-CR takes ``LANES`` symbols per ``clk`` cycle from timing recovery, removes
+the carrier frequency and phase, and passes the corrected symbols with a lock
+flag to the demapper. Registers sit on a 32-bit AXI4-Lite slave clocked by
+``axil_clk``. This note gives everything that is seen at the ports and
+registers. The arithmetic behind the stream is in the plan (plan.rst).
+
+``LANES`` is 4 in this build, so the streams are 80 bits wide.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - use
+   * - ``clk``
+     - in
+     -
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+   * - ``axil_clk``
+     - in
+     -
+     - register clock, 60 MHz, divided outside from the source of ``clk``; its rising edges coincide with every other ``clk`` rising edge
+   * - ``axil_rst_n``
+     - in
+     - async
+     - register reset, active low, same scheme as ``rst_n``
+   * - ``s_axis_tvalid``
+     - in
+     - ``clk``
+     - a group of ``LANES`` symbols is present (no ``tready``: every valid group is taken)
+   * - ``s_axis_tdata[20*LANES-1:0]``
+     - in
+     - ``clk``
+     - lane k carries I in bits ``20k+9:20k`` and Q in bits ``20k+19:20k+10``, two's complement, lane 0 earliest
+   * - ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - a corrected group is present
+   * - ``m_axis_tdata[20*LANES-1:0]``
+     - out
+     - ``clk``
+     - corrected symbols, same format as the input
+   * - ``m_axis_tuser``
+     - out
+     - ``clk``
+     - lock flag
+   * - ``s_axil_*``
+     - both
+     - ``axil_clk``
+     - AXI4-Lite slave: ``awaddr[11:0]``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bresp[1:0]``, ``araddr[11:0]``, ``rdata[31:0]``, ``rresp[1:0]`` and the valid and ready pairs. No ``prot`` signals.
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, also the test enable of every clock gate. Held low in functional use.
+   * - ``scan_mode``
+     - in
+     -
+     - scan mode, bypasses the reset synchronizers. Held low in functional use.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     -
+     - eight scan chains. ``scan_out`` reads 0 in functional mode before the chains are stitched in the layout.
+
+Symbol stream
+-------------
+
+A group is taken at every rising ``clk`` edge at which ``s_axis_tvalid`` is
+high. A group taken at edge ``a`` leaves on ``m_axis_tdata`` with
+``m_axis_tvalid`` high during the cycle that follows edge ``a + 5`` (a fixed
+latency of 5 cycles). Invalid input cycles give invalid output cycles with the
+same latency, so the output has the same pattern of gaps as the input.
+
+``m_axis_tdata`` changes only together with a valid group. Between valid groups
+it holds the last group sent, and it is zero after reset. ``m_axis_tuser`` is the
+current lock flag in every cycle, valid or not.
+
+Nothing is taken while the core is in reset. After ``rst_n`` rises, the first
+group taken is the one present at the third rising ``clk`` edge at which
+``rst_n`` is high. ``m_axis_tvalid`` is low during reset.
+
+Register map
+------------
+
+Addresses are byte addresses. Bits 1:0 of an address are ignored. Every
+register is 32 bits, and unlisted bits read 0. ``wstrb`` selects the bytes that
+a write changes in the RW registers. A write to a command or window register
+(``F_MANUAL`` load, ``EST_CMD``, ``TW_DATA``) acts on the whole word whatever
+``wstrb`` holds, as long as one strobe is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 14 56
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4352_0104
+     - [31:16] 0x4352, [15:8] version 1, [7:0] ``LANES``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``LOOP_EN``: loop corrections applied. [2:1] ``MODULATION``: 0 QPSK, 1 OQPSK, 2 16APSK (4+12), 3 taken as QPSK. [4] ``AUTO_SEED``. [5] ``CONTINUOUS``: estimator runs again after each run.
+   * - 0x008
+     - ``LOOP_GAIN``
+     - RW
+     - 0x0000_1009
+     - [4:0] ``K1``, proportional gain 2^-K1. [12:8] ``K2``, integral gain 2^-K2.
+   * - 0x00C
+     - ``RING``
+     - RW
+     - 0x0001_2000
+     - [19:0] ``RING_TH``: a symbol with I² + Q² above this is on the 16APSK outer ring
+   * - 0x010
+     - ``LOCK_CFG``
+     - RW
+     - 0x0000_0A30
+     - [7:0] ``LOCK_TH``: lock share in 1/256. [11:8] ``LOCK_WIN``: window of 2^LOCK_WIN counted symbols (values under 4 act as 4).
+   * - 0x014
+     - ``EST_CFG``
+     - RW
+     - 0x0400_4000
+     - [3:0] ``SPECTRA_M1``: spectra per run minus one (1 to 16). [15:8] ``PEAK_TH``: peak share of the mean bin in 1/16. [31:16] ``ABORT_GAP``: cycles without a valid group that abort a run (0: never).
+   * - 0x018
+     - ``F_MANUAL``
+     - RW
+     - 0
+     - [31:0] frequency word. Every write also loads it into the NCO frequency F.
+   * - 0x01C
+     - ``EST_CMD``
+     - WO
+     - 0
+     - [0] ``START``: writing 1 starts an estimator run. Reads 0.
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0x100 in core reset, else 0
+     - [0] ``LOCK``. [1] ``EST_BUSY``. [2] ``EST_DONE``: the last run completed. [3] ``SEED_VALID``: the last completed run found a peak. [4] ``NO_PEAK``: the last completed run found none. [5] ``ABORTED``: the last run was aborted. [6] ``SEED_LOADED``: the last load of F came from a seed. [8] ``CORE_RESET``: the core is in reset.
+   * - 0x024
+     - ``SPECTRA``
+     - RO
+     - 0
+     - [31:0] spectra completed since core reset (wraps)
+   * - 0x028
+     - ``PEAK_BIN``
+     - RO
+     - 0
+     - [8:0] peak bin of the last completed run
+   * - 0x02C
+     - ``PEAK_VALUE``
+     - RO
+     - 0
+     - [31:0] accumulated value at the peak bin
+   * - 0x030
+     - ``F_CURRENT``
+     - RO
+     - 0
+     - [31:0] NCO frequency word F now
+   * - 0x034
+     - ``SEED``
+     - RO
+     - 0
+     - [31:0] frequency word computed from the last completed run's peak bin
+   * - 0x040
+     - ``TW_ADDR``
+     - RW
+     - 0
+     - [7:0] twiddle word address, incremented by each successful ``TW_DATA`` write (wraps)
+   * - 0x044
+     - ``TW_DATA``
+     - WO
+     - 0
+     - writing stores the word in twiddle entry ``TW_ADDR``: [15:0] cosine, [31:16] sine. Reads 0.
+   * - 0x048
+     - ``SP_ADDR``
+     - RW
+     - 0
+     - [8:0] spectrum bin address, incremented by each successful ``SP_DATA`` read (wraps)
+   * - 0x04C
+     - ``SP_DATA``
+     - RO
+     - 0
+     - reading returns the accumulated value of bin ``SP_ADDR``
+
+Any other address answers DECERR (``2'b11``), reads returning 0, and a write
+there changes nothing. Every other response is OKAY unless stated below.
+
+The core works from its own copy of ``CTRL``, ``LOOP_GAIN``, ``RING``,
+``LOCK_CFG`` and ``EST_CFG``. A write to any of these reloads the whole copy
+within 4 ``clk`` cycles of the write response. The estimator takes its own copy
+of ``MODULATION``, ``RING_TH``, ``SPECTRA_M1``, ``PEAK_TH`` and ``AUTO_SEED`` at
+the start of each run, so a change during a run applies to the next one.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+Software writes all 256 twiddle entries once after reset, before the first
+estimator run. Entry t (0 to 255) holds cosine
+``round(32767 cos(2πt/512))`` and sine ``round(32767 sin(2πt/512))``, where
+round(x) is floor(x + 0.5). The memory is not reset, so a run before the table
+is written gives meaningless spectra.
+
+Window accesses
+~~~~~~~~~~~~~~~
+
+A ``TW_DATA`` write or an ``SP_DATA`` read reaches a memory in the core. Its
+response waits until the core has taken it, at most 16 ``axil_clk`` cycles
+after the request is accepted.
+
+- While the estimator is idle the access is done, the response is OKAY and the
+  address register increments.
+- While the estimator is busy, or the core is in reset, the access has no
+  effect, the response is SLVERR (``2'b10``), ``SP_DATA`` reads 0, and the
+  address register does not change.
+
+The estimator is idle when ``EST_BUSY`` reads 0. In continuous mode it is busy
+from the first valid group after ``START`` until ``CONTINUOUS`` is cleared and
+the current run ends.
+
+Estimator runs
+~~~~~~~~~~~~~~
+
+A run starts at the first valid group after ``START`` is written, or, with
+``CONTINUOUS`` set, at the first valid group while the estimator is idle. It
+takes ``SPECTRA_M1 + 1`` spectra and then sets ``EST_DONE``, ``SEED_VALID`` or
+``NO_PEAK``, ``PEAK_BIN``, ``PEAK_VALUE`` and ``SEED``. The spectra of a run take
+fixed samples of the valid groups counted from the run's first group: spectrum
+n uses groups ``2960 n`` to ``2960 n + 511``. At full rate a spectrum therefore
+completes every 2,960 cycles, and ``SPECTRA`` counts them.
+
+A run aborts when no valid group arrives for ``ABORT_GAP`` consecutive cycles.
+It then drops its partial spectra, sets ``ABORTED`` and leaves the results of
+the last completed run in place. The contents of the spectrum memory are
+undefined after an abort.
+
+With ``AUTO_SEED`` set, a valid seed is loaded into F when ``LOCK`` is low, or
+when the seed differs from F by more than one bin (2^21 / ``LANES`` in the
+frequency word, as a signed 32-bit difference). Otherwise it is only reported
+in ``SEED``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - write and read of one address accepted in the same ``axil_clk`` cycle
+     - the read returns the value before the write
+   * - write accepted after a read of the same address
+     - the read returns the old value
+   * - ``START`` while the estimator is busy
+     - no effect, OKAY
+   * - ``TW_DATA`` write or ``SP_DATA`` read while the estimator is busy
+     - SLVERR, no effect, address unchanged
+   * - ``START`` and a window access waiting in the same ``clk`` cycle
+     - the window access is served first, the run starts after it
+   * - ``F_MANUAL`` write and a seed load taking effect in the same ``clk`` cycle
+     - F takes the ``F_MANUAL`` value, the seed is dropped and ``SEED_LOADED`` is 0
+   * - ``F_MANUAL`` write and a loop correction in the same ``clk`` cycle
+     - F takes the ``F_MANUAL`` value, the correction of F is dropped, the correction of the phase is applied
+   * - two ``F_MANUAL`` writes before the core takes the first
+     - F takes the second value only
+   * - a configuration write during a run
+     - the run keeps the configuration it started with
+   * - any access while the core is in reset
+     - plain registers work as usual, ``STATUS`` reads 0x100, a window access answers SLVERR with no effect, ``START`` and the ``F_MANUAL`` load are dropped (``F_MANUAL`` keeps the written value)
+   * - a window access waiting when the core reset asserts
+     - SLVERR, no effect
+   * - access in the first cycle after ``axil_rst_n`` rises
+     - held, and accepted at the third rising ``axil_clk`` edge with ``axil_rst_n`` high
+   * - access in the first cycle after ``rst_n`` rises
+     - plain registers as usual. A window access answers SLVERR until the core is out of reset (two ``clk`` edges), then completes normally
+
+Reset of one domain alone
+-------------------------
+
+Each reset clears the logic of its own domain, and both ends of every crossing
+between the domains, so no event is lost halfway or appears on its own.
+
+Core reset alone (``rst_n`` low):
+
+- the NCO (phase P and frequency F), the loop, the lock flag, the estimator and
+  the core's configuration copy return to reset values, ``m_axis_tvalid`` is
+  low and input groups are ignored;
+- pending ``F_MANUAL`` loads, ``START`` commands and window accesses are dropped
+  (a waiting window access answers SLVERR);
+- the registers keep their values and stay accessible;
+- after release the core loads its configuration copy from the registers
+  before the first group is taken.
+
+Register reset alone (``axil_rst_n`` low):
+
+- the registers return to reset values and the AXI4-Lite port accepts nothing
+  (all ready and valid outputs low);
+- pending events are dropped, and a window access that the core is already
+  serving finishes there with no response;
+- the tracking path and a running estimator run carry on with the
+  configuration they have. F and P are not touched;
+- after release the core reloads its configuration copy from the registers,
+  now at their reset values, so ``LOOP_EN`` reads and acts as 0.

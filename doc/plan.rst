@@ -1,0 +1,332 @@
+Siaya-CR plan
+=============
+
+Siaya-CR is the carrier recovery slice that follows timing recovery in the
+downlink demodulator of an earth-observation ground terminal. It takes
+``LANES`` symbols per cycle at 120 MHz (480 Msym/s with four lanes), removes
+the carrier offset and phase with a decision-directed second-order loop in the
+recursive parallel form, and hands the corrected symbols with a lock flag to
+the demapper. A coarse estimator (fourth power, 512-point FFT, accumulation
+over several spectra) finds large Doppler offsets and seeds the loop's
+frequency. Modulations are QPSK, OQPSK with the quadrature rail already
+realigned, and 16APSK (4+12).
+
+The ports and registers are specified in interface.rst. This note gives the
+structure, the arithmetic to the bit, the clocking and the floorplan. The
+Python model (``model/``) follows it exactly.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - job
+     - clock
+   * - ``cr_track``
+     - tracking path: lanes, loop, lock, output register
+     - ``clk`` and gated
+   * - ``cr_lane`` (×LANES)
+     - input register, ``cr_sincos``, ``cr_rotator``, ``cr_phase_detector``
+     - input register free, rest gated
+   * - ``cr_sincos``
+     - quarter-wave table, 8-bit phase index, 11-bit outputs
+     - gated
+   * - ``cr_rotator``
+     - complex multiply by the table output, round and saturate to 10 bits
+     - gated
+   * - ``cr_phase_detector``
+     - decision and error Im(y·conj(d)) scaled
+     - gated
+   * - ``cr_loop``
+     - lane phases, error sums, gain shifts, integrator F and base phase P, F loads
+     - gated
+   * - ``cr_lock``
+     - fourth-power coherence of lane 0, lock flag
+     - free
+   * - ``est_top``
+     - estimator and its six SRAMs
+     - estimator gated
+   * - ``est_power4``
+     - lane 0 raised to the fourth power, outer ring zeroed
+     - estimator
+   * - ``est_capture``
+     - capture schedule, ping-pong over ``u_cap0`` and ``u_cap1``
+     - estimator
+   * - ``est_fft``
+     - load, stage sequencing, addresses, bank mapping, ``est_butterfly``
+     - estimator
+   * - ``est_accum``
+     - magnitude, accumulation, peak, sum, seed
+     - estimator
+   * - ``est_ctrl``
+     - run sequencing, abort, window accesses, status
+     - estimator
+   * - ``cr_regs``
+     - AXI4-Lite slave and registers
+     - ``axil_clk``
+   * - ``cr_core_if``
+     - core side of the crossings: configuration copy, events, window handshake
+     - ``clk`` free
+   * - ``cr_gate_ctrl``
+     - enables of the two root clock gates
+     - ``clk`` free
+   * - wrappers
+     - ``cr_sram_1p512x32``, ``cr_sram_1p256x32``, ``cr_sram_2p256x32``, ``cr_sram_2p512x32``, ``cr_clock_gate``, ``cr_reset_sync``
+     -
+
+Every SRAM wrapper registers the macro's read output in a flop, so read data
+is valid two cycles after the address (address at edge n, data after edge
+n + 2).
+
+Word formats
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - format
+     - notes
+   * - input and output symbol, I and Q
+     - s10
+     - two's complement, full scale ±512
+   * - phase P, frequency F, lane phase θ
+     - u32
+     - turns × 2^32, modulo 2^32
+   * - table output C, S
+     - s11
+     - ±1023 is ±1
+   * - phase error e
+     - s10
+     -
+   * - fourth-power sample, I and Q
+     - s16
+     - packed as Q in [31:16], I in [15:0]
+   * - FFT word, I and Q
+     - s16
+     - same packing as the samples
+   * - twiddle entry
+     - s16 cosine [15:0], s16 sine [31:16]
+     - ±32767 is ±1
+   * - accumulated magnitude
+     - u32
+     - saturating
+
+Notation: ``x >>> n`` is an arithmetic right shift (floor of x / 2^n).
+``sat_b(x)`` clamps x to the range of a signed b-bit word. ``round(x)`` is
+floor(x + 0.5).
+
+Tracking path
+-------------
+
+Symbols move one group a cycle with no back-pressure. Registers are numbered by
+the cycle in which they hold a group: R0 is the input register, written at the
+edge that takes the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - cycle
+     - register holds
+     - work in the cycle
+   * - 0
+     - R0: input symbols x, valid v0
+     - lane phases θ_k = P + k·F from the NCO registers, index p_k = θ_k[31:24]
+   * - 1
+     - R1: x, p_k
+     - sine and cosine table
+   * - 2
+     - R2: x, C, S
+     - four products per lane
+   * - 3
+     - R3: products
+     - sums, round, saturate
+   * - 4
+     - R4: corrected y, valid v4
+     - detector decision and error; lane 0 to the lock detector
+   * - 5
+     - R5: errors e_k, output register
+     - error sums E1, E2, gain shifts
+   * - 6
+     - R6: corrections, valid v6
+     - P and F updated at the end of the cycle
+   * - 7
+     -
+     - first group whose lane phases include the correction
+
+The loop delay D, from the cycle a group enters the rotator to the first group
+whose rotator phase includes its error, is 7 cycles (at most 8 allowed). The
+output register takes y from R4, so the stream latency is 5 cycles.
+
+Table
+~~~~~
+
+For p = 0 to 255, S[p] = round(1023 sin(2πp/256)) and C[p] = S[(p + 64) mod 256].
+The RTL keeps the 65 values S[0..64] and builds the rest by symmetry, which
+gives the same numbers.
+
+Rotator
+~~~~~~~
+
+The rotator multiplies by e^(−jθ)::
+
+   yI_full = xI·C + xQ·S
+   yQ_full = xQ·C − xI·S
+   yI = sat_10((yI_full + 512) >>> 10)
+   yQ = sat_10((yQ_full + 512) >>> 10)
+
+Phase detector
+~~~~~~~~~~~~~~
+
+With a = |yI| and b = |yQ| (0 to 512) and r2 = yI² + yQ², the decision picks
+weights (wc, ws) for the nearest constellation point folded into the first
+quadrant:
+
+- QPSK, OQPSK, and the 16APSK inner ring (r2 ≤ ``RING_TH``): (45, 45);
+- 16APSK outer ring (r2 > ``RING_TH``): (62, 17) if 64·b < 37·a, (17, 62) if
+  37·b > 64·a, else (45, 45).
+
+Then f = (wc·b − ws·a) >>> 6, and e = −f when exactly one of yI and yQ is
+negative, else e = f. This is Im(y·conj(d)) for a unit-magnitude decision d,
+scaled by 45/64, and positive when y leads d.
+
+Loop
+~~~~
+
+The recursive parallel form updates, inside a group, intg_k = intg_(k−1) + c2·e_k
+and phase_k = phase_(k−1) + intg_k + c1·e_k. Rippled lane by lane this is a
+chain of 2·``LANES`` adders behind the multipliers, which cannot meet 8.3 ns.
+Summed over a group it becomes, in closed form::
+
+   E1 = Σ e_k                    (k = 0 .. LANES−1)
+   E2 = Σ (LANES − k)·e_k
+   gain(E, K) = (E · 2^24) >>> K, taken modulo 2^32
+   corrP = gain(E2, K2) + gain(E1, K1)
+   corrF = gain(E1, K2)
+
+E1, E2 and the corrections are formed in cycle 5 and held in R6. At the end of
+every cycle, with v0 the valid of R0 and v6 that of R6, and the corrections
+taken as zero when ``LOOP_EN`` is 0::
+
+   P' = P + v0·LANES·F + v6·corrP
+   F' = F + v6·corrF
+
+P therefore advances with the groups that enter, whatever the gaps, and each
+correction follows its own group. The one-cycle recurrences are one adder for
+F and a 3:2 compressor and one adder for P.
+
+A load of F (``F_MANUAL`` or a seed) replaces F' by the loaded value. A manual
+load wins over a seed load in the same cycle. P' still uses the old F. Reset
+clears P and F.
+
+Lock
+~~~~
+
+Lane 0's corrected symbol counts when v4 is set and, in 16APSK, r2 ≤ ``RING_TH``::
+
+   a  = (yI² − yQ²) >>> 8
+   b  = (2·yI·yQ) >>> 8
+   coh = b² − a²          Re(−y⁴), positive when locked
+   pow = a² + b²          |y|⁴
+
+Over a window of 2^``LOCK_WIN`` counted symbols the sums Scoh and Spow are
+formed. At the end of each window, lock = (256·Scoh > ``LOCK_TH``·Spow), and
+both sums restart. The flag takes its new value at most 8 cycles after the
+window's last symbol is in R4.
+
+Coarse estimator
+----------------
+
+Fourth power
+~~~~~~~~~~~~
+
+From lane 0's input register x (R0), on valid groups only. In 16APSK a symbol
+with xI² + xQ² > ``RING_TH`` gives a zero sample::
+
+   a5 = (xI² − xQ²) >>> 5
+   b5 = (2·xI·xQ) >>> 5
+   pI = sat_16((a5² − b5²) >>> 12)
+   pQ = sat_16((2·a5·b5) >>> 12)
+
+Capture and schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Counting the valid groups of a run from 0, spectrum n (0 to N − 1, N =
+``SPECTRA_M1`` + 1) takes the samples of groups 2960·n to 2960·n + 511 into
+capture buffer n mod 2 (``u_cap0``, ``u_cap1``), sample i at word i.
+
+Each spectrum is then processed in three steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - cycles
+     - overlaps
+   * - load: capture buffer into the banks, natural order
+     - 512
+     - the previous spectrum's magnitude pass, one cycle behind it
+   * - 9 stages of 256 butterflies, each drained before the next
+     - 9 × (256 + d), d ≤ 16
+     - the next spectrum's capture
+   * - magnitude pass, one bin a cycle, read-add-write into ``u_accum``
+     - 512
+     - the next spectrum's load
+   * - one spectrum, steady state
+     - ≤ 512 + 9 × 272 = 2,960
+     -
+
+The magnitude pass of spectrum n waits for the capture of spectrum n + 1 to
+finish, so that the load of n + 1 runs one cycle behind it. The last spectrum
+of a run has its pass alone. At full rate spectra complete every 2,960 cycles.
+
+FFT
+~~~
+
+A spectrum is the 512-point radix-2 decimation-in-frequency FFT with
+W = e^(−j2π/512), natural order in, bit-reversed order out. Location L (0 to
+511) is word L >> 1 of bank parity(L) (``u_bank0`` for even parity of the nine
+bits, ``u_bank1`` for odd), so the two points of every butterfly lie in
+different banks, and each bank serves one read (port A) and one write (port B)
+a cycle.
+
+In stage s (0 to 8), with h = 256 >> s, every pair (i, i + h) with bit
+(8 − s) of i clear is one butterfly, with twiddle index t = (i mod h)·2^s and
+(C, S) the entry t of the twiddle table::
+
+   X[i]     = ((aI + bI) >>> 1, (aQ + bQ) >>> 1)
+   dI = aI − bI,  dQ = aQ − bQ
+   X[i + h] = (sat_16((dI·C + dQ·S) >>> 16), sat_16((dQ·C − dI·S) >>> 16))
+
+where a = X[i] and b = X[i + h] before the stage. The order of butterflies
+inside a stage does not change the result. After stage 8, location L holds bin
+bitrev9(L).
+
+Accumulation, peak and seed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The magnitude pass visits locations L = 0 to 511 in order. For each, with
+bin = bitrev9(L)::
+
+   m = (I² + Q²) >> 4                  (4 = log2 of the largest N)
+   acc[bin] = m                        first spectrum of a run
+   acc[bin] = min(acc[bin] + m, 2^32 − 1)   later spectra
+
+``u_accum`` is addressed by bin. During the last spectrum's pass the largest
+acc[bin] is kept with its bin, and on equal values the smaller bin is kept.
+The same pass sums all 512 values (Σ). The seed is valid when
+peak·2^13 > ``PEAK_TH``·Σ, that is, when the peak exceeds ``PEAK_TH``/16 times
+the mean bin. A zero spectrum never gives a valid seed.
+
+With b the peak bin, taken as signed (b − 512 for b ≥ 256)::
+
+   SEED = b · round(2^21 / LANES), modulo 2^32      (b · 2^19 for four lanes)
+
+since bin b is a fourth-power offset of b·(Rs/LANES)/512, that is, a carrier
+offset of b·Rs/(2048·LANES).

@@ -1,0 +1,23 @@
+// Shared sizes and field codes of the carrier recovery slice.
+package cr_pkg;
+
+  // SIZING
+  localparam int LANES = 4;                 // symbols per cycle, 3 to 5
+  localparam int SYM_W = 10;                // I or Q of one symbol
+  localparam int STREAM_W = 2 * SYM_W * LANES;
+
+  // NCO
+  localparam int PHASE_W = 32;              // phase and frequency words, in turns
+  localparam int TABLE_W = 11;              // sine and cosine table outputs
+
+  // MODULATION CODES
+  localparam logic [1:0] MOD_QPSK = 2'd0;
+  localparam logic [1:0] MOD_OQPSK = 2'd1;
+  localparam logic [1:0] MOD_APSK16 = 2'd2;
+
+  // ESTIMATOR
+  localparam int FFT_POINTS = 512;
+  localparam int NSPEC_MAX_LOG2 = 4;        // up to 16 spectra per run
+  localparam int SAMPLE_W = 16;             // I or Q of a fourth-power sample
+
+endpackage

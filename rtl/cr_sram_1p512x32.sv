@@ -1,0 +1,38 @@
+// Single-port 512x32 SRAM with a registered read output.
+module cr_sram_1p512x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data       // two cycles after a read request
+);
+
+  logic [31:0] macro_dout;
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+  // Read output flop, placed at the macro's pin edge
+  always_ff @(posedge clk) begin
+    read_data <= macro_dout;
+  end
+
+endmodule
