@@ -1,0 +1,13 @@
+# TOOL COMMANDS
+# Every tool run is pinned to four threads, since the machine is shared.
+THREADS = 4
+
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+SIM = poppy sim
+
+# Runs in the real build folder, with the job file one level below it
+EQUIV = eqcheck --config
