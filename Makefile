@@ -1,0 +1,100 @@
+SHELL = bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+TECH_DIR = $(BUILD)/tech
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/siaya_cr.v
+STAMPS = $(BUILD)/stamps
+
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+SIGNOFF_CONFIG = signoff/siaya_cr.toml
+SIGNOFF = signoff
+
+MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+         RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# The sources and their order come from design.json, which sign-off reads too
+ifndef RTL_FILES
+    RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+CELL_LISTS = $(TECH_DIR)/logic_cells.txt $(TECH_DIR)/clock_cells.txt
+TECH_OUTPUTS = $(CELL_LISTS) $(TECH_DIR)/dont_use.txt $(TECH_DIR)/router_dont_use.txt \
+    $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/margins.tcl
+
+# The layout stages read the functional constraints, with scan paths left timed (see the SDC)
+FLOW_SDC = $(FUNC_SDC)
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all tech synth equiv check-cells check-cells-selftest early lock-design-bench FORCE
+all: synth check-cells
+
+# CONTENT STAMPS
+# A stamp holds the digest of its step's inputs and is rewritten only when that digest changes, so a step
+# reruns when the content of an input changes, not its date.
+tech_INPUTS = flow/tech_setup.tcl \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+synth_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TECH_DIR)/dont_use.txt $(TECH_DIR)/layer_rc.tcl
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sha: $(TECH_DIR)/dont_use.txt $(TECH_DIR)/layer_rc.tcl
+
+# TECHNOLOGY SET-UP
+tech: $(TECH_OUTPUTS)
+
+$(TECH_OUTPUTS) &: $(STAMPS)/tech.sha
+	tclsh flow/tech_setup.tcl $(TECH_DIR)
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files: design.json could not be read"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(TECH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# The job file that synthesis writes names its inputs from the real build folder
+equiv: $(SYNTH_NETLIST)
+	cd $(realpath $(BUILD)) && $(EQUIV) $(notdir $(SYNTH_DIR))/equiv.yaml
+
+# CELL CHECK
+# Later stages add their netlists to CHECK_NETLISTS
+CHECK_NETLISTS += $(SYNTH_NETLIST)
+
+check-cells: $(CHECK_NETLISTS) $(CELL_LISTS)
+	@for netlist in $(CHECK_NETLISTS); do \
+	    tclsh scripts/check_cells.tcl $$netlist $(CELL_LISTS) $(MACROS); \
+	done
+
+# The check must reject this netlist with exit 1. A pass, or a check that could not run, fails the target.
+BAD_NETLIST = tests/cases/outside_cell/netlist.v
+
+check-cells-selftest: $(CELL_LISTS)
+	@status=0; tclsh scripts/check_cells.tcl $(BAD_NETLIST) $(CELL_LISTS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "check-cells-selftest: PASS, the check rejected $(BAD_NETLIST)"; \
+	else \
+	    echo "check-cells-selftest: FAIL, the check ended with $$status on $(BAD_NETLIST), not 1"; exit 1; \
+	fi
+
+# SIGN-OFF
+# The early run takes the placed DEF once the flow has written it, else the synthesized netlist.
+PLACED_DEF ?= $(BUILD)/pnr/2_place.def
+EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
+
+lock-design-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench

@@ -1,0 +1,406 @@
+# PATHS
+set flow_dir [file normalize [file dirname [info script]]]
+set design siaya_cr
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/siaya_cr.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
+set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set report_dir $pnr_dir/reports
+file mkdir $report_dir
+
+# Sign-off reads the router platform's LEFs, whose via rules differ from the
+# kit's, so the layout is made with them too.
+set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
+set slow_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+
+# Technology set-up outputs
+set tech_dont_use $tech_dir/router_dont_use.txt
+set tech_layer_rc $tech_dir/layer_rc.tcl
+set tech_margins $tech_dir/margins.tcl
+
+# FLOORPLAN SETTINGS
+set target_utilization 0.52
+set utilization_tolerance 0.03        ;# covers repair buffers at placement
+set core_aspect 1.5                  ;# width over height
+set core_margin_x 10.08              ;# 21 sites
+set core_margin_y 11.34              ;# 3 rows
+set site_name CoreSite
+set macro_halo 20.0
+set macro_spacing 20.0               ;# neighbours share one halo
+set min_channel 100.0                ;# between the macro rows' pin edges
+set estimator_prefix u_est
+set mouth_depth 40.0
+set mouth_max_density 40
+
+# Instance names, west to east in each row
+set north_row {u_cap0 u_cap1 u_bank1}
+set south_row {u_accum u_bank0}
+set column_macro u_twiddle
+set stacked_pair {u_bank1 u_bank0}  ;# upper and lower, bit above bit
+
+set hor_pin_layer Metal3
+set ver_pin_layer Metal4
+set clock_pins {clk rst_n axil_clk axil_rst_n}
+set clock_pin_pitch 10.0
+
+# POWER GRID SETTINGS
+set rail_width 0.44
+set tm1_width 4.0
+set tm1_pitch 100.8
+set tm1_offset 20.0
+set m5_width 2.0
+set m5_pitch 151.2
+set m5_offset 40.0
+set sram_m5_width 2.0
+set sram_m5_pitch 20.0
+set sram_m5_offset 6.0
+
+# ROUTING SETTINGS
+set signal_layers Metal2-Metal5
+set forbidden_layers {TopMetal2}
+
+# PLACEMENT SETTINGS
+set place_density 0.60
+set scan_chain_count 8
+set scan_domains {clk axil_clk}      ;# clock ports, main domain first
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set scan_enable_port scan_en
+set first_stage_pattern {*reset_sync*stage1*}
+set stitch_column_width 40.0
+
+# THREADS
+set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
+
+proc flow_fail {message} {
+  puts "FLOW FAIL: $message"
+  exit 1
+}
+
+proc require_file {path} {
+  if {![file readable $path]} {
+    flow_fail "missing input $path"
+  }
+}
+
+proc read_timing_views {} {
+  global slow_lib kit_dir sram_masters
+  read_liberty $slow_lib
+  foreach master $sram_masters {
+    read_liberty $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
+}
+
+proc read_physical_views {} {
+  global tech_lef cell_lef kit_dir sram_masters
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+  }
+}
+
+# Every object query of the SDC must match something. The get_* commands are
+# wrapped while the file is read, because a miss is only a warning in STA.
+proc read_constraints {} {
+  global sdc_file
+  require_file $sdc_file
+  set ::sdc_misses {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::strict_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::strict_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::sdc_misses "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  # Shift and reset bypass paths stay timed, so that repair sees them too
+  set ::scan_paths_timed 1
+  read_sdc $sdc_file
+  foreach query $queries {
+    rename ::$query {}
+    rename ::strict_$query ::$query
+  }
+  foreach miss $::sdc_misses {
+    puts "SDC matches nothing: $miss"
+  }
+  if {[llength $::sdc_misses] > 0} {
+    flow_fail "[llength $::sdc_misses] constraint queries in $sdc_file match nothing"
+  }
+}
+
+proc read_technology_setup {} {
+  global tech_dont_use tech_layer_rc tech_margins
+  foreach path [list $tech_dont_use $tech_layer_rc $tech_margins] {
+    require_file $path
+  }
+  set handle [open $tech_dont_use]
+  set names {}
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $handle
+  set_dont_use $names
+  source $tech_layer_rc
+  uplevel #0 [list source $tech_margins]
+}
+
+proc core_box_um {} {
+  set block [ord::get_db_block]
+  set unit [$block getDefUnits]
+  set core [$block getCoreArea]
+  return [list [expr {[$core xMin] / double($unit)}] [expr {[$core yMin] / double($unit)}] \
+    [expr {[$core xMax] / double($unit)}] [expr {[$core yMax] / double($unit)}]]
+}
+
+proc sram_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Macros are known by the wrapper instance that holds them (u_cap0, u_bank1).
+proc macro_role {inst} {
+  global north_row south_row column_macro
+  set roles {}
+  foreach role [concat $north_row $south_row [list $column_macro]] {
+    if {[regexp "(^|\[./\])${role}(\[./\]|\$)" [$inst getName]]} {
+      lappend roles $role
+    }
+  }
+  return $roles
+}
+
+proc macros_by_role {} {
+  global north_row south_row column_macro
+  set table [dict create]
+  foreach inst [sram_instances] {
+    set roles [macro_role $inst]
+    if {[llength $roles] != 1} {
+      flow_fail "macro [$inst getName] matches roles {$roles}"
+    }
+    if {[dict exists $table $roles]} {
+      flow_fail "two macros for $roles"
+    }
+    dict set table $roles $inst
+  }
+  foreach role [concat $north_row $south_row [list $column_macro]] {
+    if {![dict exists $table $role]} {
+      flow_fail "no macro for $role"
+    }
+  }
+  return $table
+}
+
+# Side that a macro's signal pins face once placed: S, N, E or W.
+proc pin_side {inst} {
+  set counts [dict create S 0 N 0 E 0 W 0]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach {x y} [lrange [concat {*}[$iterm getAvgXY]] 1 2] {}
+    set distances [dict create S [expr {$y - [$box yMin]}] N [expr {[$box yMax] - $y}] \
+      W [expr {$x - [$box xMin]}] E [expr {[$box xMax] - $x}]]
+    set best [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    dict incr counts $best
+  }
+  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+}
+
+# Macros inside the core, on the manufacturing grid, clear of each other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros [sram_instances]
+  set faults 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro [$inst getName] is not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro [$inst getName] lies outside the core"
+      incr faults
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      puts "macro [$inst getName] is off the manufacturing grid"
+      incr faults
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "macros [$first getName] and [$second getName] overlap"
+        incr faults
+      }
+    }
+  }
+  return $faults
+}
+
+# Supply pins of every instance on a supply net.
+proc check_supply_pins {} {
+  set faults 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        if {$faults < 20} {
+          puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+        incr faults
+      }
+    }
+  }
+  return $faults
+}
+
+proc check_grid_nets {args} {
+  set faults 0
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      puts "power grid $net: $message"
+      incr faults
+    }
+  }
+  return $faults
+}
+
+# Clock port behind a register's clock net, through buffers and clock gates.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next "NULL"
+    foreach input {CLK A} {
+      set iterm [[$driver getInst] findITerm $input]
+      if {$iterm ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  return [expr {$signals == 2 && [$master findMTerm A] ne "NULL" && [$master findMTerm X] ne "NULL"}]
+}
+
+# Next scan stage on a net, looking through repair buffers: an SCD pin, the D
+# pin of a lockup latch, or a scan output port.
+proc scan_successor {net depth} {
+  global lockup_master
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" && [is_scan_flop $inst]} {
+      return [list flop $inst]
+    }
+    if {$pin eq "D" && [[$inst getMaster] getName] eq $lockup_master} {
+      return [list lockup $inst]
+    }
+  }
+  if {$depth > 0} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [is_buffer $inst]} {
+        set found [scan_successor [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Follows each chain from its scan input, through lockup latches, to a scan
+# output. Returns a list of {input output flops lockups domains}.
+proc trace_scan_chains {} {
+  global scan_chain_count
+  set block [ord::get_db_block]
+  set chains {}
+  for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    set lockups 0
+    set domains {}
+    set output ""
+    while {$net ne "NULL" && [llength $flops] < 100000} {
+      lassign [scan_successor $net 4] kind object
+      if {$kind eq "port"} {
+        set output [$object getName]
+        break
+      } elseif {$kind eq "lockup"} {
+        incr lockups
+      } elseif {$kind eq "flop"} {
+        lappend flops $object
+        set domain [clock_source [[$object findITerm CLK] getNet]]
+        if {[lindex $domains end] ne $domain} {
+          lappend domains $domain
+        }
+      } else {
+        break
+      }
+      set net [[$object findITerm Q] getNet]
+    }
+    lappend chains [list "scan_in\[$index\]" $output $flops $lockups $domains]
+  }
+  return $chains
+}
