@@ -21,11 +21,12 @@ module cr_gate_ctrl (
   assign track_wake = in_valid | track_busy | f_load_pending | seed_load_pending | config_pending;
   assign est_wake = est_busy | start_pending | window_pending | (continuous & in_valid);
 
-  // The gates sample these early by up to the insertion delay, so nothing sits between flop and gate
+  // The gates sample these early by up to the insertion delay, so nothing sits between flop and gate.
+  // Both gates stay open during reset, so that every gated register sees its reset with a clock running.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      track_enable <= 1'b0;
-      est_enable <= 1'b0;
+      track_enable <= 1'b1;
+      est_enable <= 1'b1;
     end else begin
       track_enable <= track_wake;
       est_enable <= est_wake;

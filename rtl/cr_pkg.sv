@@ -15,6 +15,16 @@ package cr_pkg;
   localparam logic [1:0] MOD_OQPSK = 2'd1;
   localparam logic [1:0] MOD_APSK16 = 2'd2;
 
+  // REGISTER RESET VALUES
+  localparam logic [4:0]  K1_RESET = 5'd11;
+  localparam logic [4:0]  K2_RESET = 5'd22;
+  localparam logic [19:0] RING_TH_RESET = 20'h12000;
+  localparam logic [7:0]  LOCK_TH_RESET = 8'd48;
+  localparam logic [3:0]  LOCK_WIN_RESET = 4'd10;
+  localparam logic [3:0]  SPECTRA_M1_RESET = 4'd7;
+  localparam logic [7:0]  PEAK_TH_RESET = 8'd112;
+  localparam logic [15:0] ABORT_GAP_RESET = 16'd1024;
+
   // ESTIMATOR
   localparam int FFT_POINTS = 512;
   localparam int NSPEC_MAX_LOG2 = 4;        // up to 16 spectra per run

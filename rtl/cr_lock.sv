@@ -1,0 +1,160 @@
+// Lock detector on the fourth-power coherence of lane 0 over a window of counted symbols.
+module cr_lock
+  import cr_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               symbol_valid,       // v4
+  input  logic [2*SYM_W-1:0] symbol,             // lane 0 R4, {Q, I}
+  input  logic               ring_outer,         // lane 0 R5
+  input  logic [7:0]         lock_threshold,
+  input  logic [3:0]         lock_window,
+  output logic               lock
+);
+
+  localparam int PRODUCT_W = 2 * SYM_W;
+  localparam int A_W = PRODUCT_W - 8;           // (yI^2 - yQ^2) >>> 8
+  localparam int B_W = PRODUCT_W - 7;           // (2 yI yQ) >>> 8
+  localparam int A_SQUARE_W = 2 * A_W - 3;      // |a| <= 2^10
+  localparam int B_SQUARE_W = 2 * B_W - 3;      // |b| <= 2^11
+  localparam int SUM_W = 40;
+  localparam int COUNT_W = 15;
+  localparam int MARGIN_W = SUM_W + 10;
+  localparam logic [3:0] WINDOW_MIN = 4'd4;
+
+  logic signed [SYM_W-1:0] y_i;
+  logic signed [SYM_W-1:0] y_q;
+
+  assign y_i = symbol[SYM_W-1:0];
+  assign y_q = symbol[2*SYM_W-1:SYM_W];
+
+  // STAGE VALIDS
+  logic power_valid;       // a and b held
+  logic square_valid;      // squares held, symbol counted
+  logic window_done;       // sums hold a whole window
+
+  // DATA REGISTER GATE
+  logic data_enable;
+  logic clk_data;
+
+  assign data_enable = symbol_valid | power_valid;
+
+  cr_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_data)
+  );
+
+  // SQUARED SYMBOL
+  logic signed [SYM_W:0]       sum_iq;
+  logic signed [SYM_W:0]       difference_iq;
+  logic signed [PRODUCT_W:0]   real_part;      // yI^2 - yQ^2
+  logic signed [PRODUCT_W-1:0] cross_part;     // yI yQ
+  logic signed [A_W-1:0]       a;
+  logic signed [B_W-1:0]       b;
+
+  assign sum_iq = y_i + y_q;
+  assign difference_iq = y_i - y_q;
+  assign real_part = sum_iq * difference_iq;
+  assign cross_part = y_i * y_q;
+
+  always_ff @(posedge clk_data) begin
+    a <= A_W'(real_part >>> 8);
+    b <= B_W'(cross_part >>> 7);
+  end
+
+  // FOURTH POWER
+  logic [A_SQUARE_W-1:0] a_square;
+  logic [B_SQUARE_W-1:0] b_square;
+
+  always_ff @(posedge clk_data) begin
+    a_square <= a * a;
+    b_square <= b * b;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_valid <= 1'b0;
+      square_valid <= 1'b0;
+    end else begin
+      power_valid <= symbol_valid;
+      square_valid <= power_valid & ~ring_outer;
+    end
+  end
+
+  // WINDOW COUNT
+  logic [3:0]         window_log2;
+  logic [COUNT_W-1:0] window_mask;
+  logic [COUNT_W-1:0] window_count;
+  logic               window_last;
+
+  assign window_log2 = (lock_window < WINDOW_MIN) ? WINDOW_MIN : lock_window;
+  assign window_mask = ~(COUNT_W'('1) << window_log2);
+
+  // A window shortened while it runs closes at its next counted symbol
+  assign window_last = window_count >= window_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+      window_done <= 1'b0;
+    end else begin
+      window_done <= square_valid & window_last;
+      if (square_valid) begin
+        window_count <= window_last ? '0 : window_count + 1'b1;
+      end
+    end
+  end
+
+  // WINDOW SUMS
+  logic                    sum_enable;
+  logic                    clk_sum;
+  logic signed [SUM_W-1:0] coherence_sum;     // Scoh
+  logic [SUM_W-1:0]        power_sum;         // Spow
+  logic signed [SUM_W-1:0] coherence_base;
+  logic [SUM_W-1:0]        power_base;
+
+  assign sum_enable = square_valid | window_done;
+
+  cr_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sum)
+  );
+
+  // Both sums restart in the cycle after the last symbol, while the compare reads them
+  assign coherence_base = window_done ? '0 : coherence_sum;
+  assign power_base = window_done ? '0 : power_sum;
+
+  always_ff @(posedge clk_sum or negedge rst_n) begin
+    if (!rst_n) begin
+      coherence_sum <= '0;
+      power_sum <= '0;
+    end else if (square_valid) begin
+      coherence_sum <= coherence_base + SUM_W'(b_square) - SUM_W'(a_square);
+      power_sum <= power_base + SUM_W'(a_square) + SUM_W'(b_square);
+    end else begin
+      coherence_sum <= coherence_base;
+      power_sum <= power_base;
+    end
+  end
+
+  // LOCK DECISION
+  logic signed [MARGIN_W-1:0] coherence_scaled;
+  logic signed [MARGIN_W-1:0] power_scaled;
+
+  assign coherence_scaled = {{(MARGIN_W - SUM_W - 8){coherence_sum[SUM_W-1]}}, coherence_sum, 8'b0};
+  assign power_scaled = MARGIN_W'(lock_threshold * power_sum);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock <= 1'b0;
+    end else if (window_done) begin
+      lock <= coherence_scaled > power_scaled;
+    end
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+// Decision-directed phase error of one corrected symbol.
+module cr_phase_detector
+  import cr_pkg::*;
+(
+  input  logic                    clk,
+  input  logic signed [SYM_W-1:0] y_i,              // R4
+  input  logic signed [SYM_W-1:0] y_q,
+  input  logic [1:0]              modulation,
+  input  logic [2*SYM_W-1:0]      ring_threshold,
+  output logic signed [SYM_W-1:0] error,            // R5
+  output logic                    ring_outer        // R5, 16APSK outer ring
+);
+
+  localparam int WEIGHTED_W = SYM_W + 7;
+  localparam int SCALE_SHIFT = 6;
+  localparam logic signed [WEIGHTED_W-1:0] WEIGHT_EVEN = 45;
+  localparam logic signed [WEIGHTED_W-1:0] WEIGHT_LARGE = 62;
+  localparam logic signed [WEIGHTED_W-1:0] WEIGHT_SMALL = 17;
+  localparam logic [SYM_W+5:0] SLOPE_LOW = 37;
+  localparam logic [SYM_W+5:0] SLOPE_HIGH = 64;
+
+  // FOLD TO THE FIRST QUADRANT
+  logic [SYM_W-1:0]             magnitude_i;
+  logic [SYM_W-1:0]             magnitude_q;
+  logic signed [WEIGHTED_W-1:0] a;
+  logic signed [WEIGHTED_W-1:0] b;
+  logic                         flip;
+
+  assign magnitude_i = y_i[SYM_W-1] ? -y_i : y_i;
+  assign magnitude_q = y_q[SYM_W-1] ? -y_q : y_q;
+  assign a = WEIGHTED_W'(magnitude_i);
+  assign b = WEIGHTED_W'(magnitude_q);
+  assign flip = y_i[SYM_W-1] ^ y_q[SYM_W-1];
+
+  // RING DECISION
+  logic [2*SYM_W-1:0] square_i;
+  logic [2*SYM_W-1:0] square_q;
+  logic [2*SYM_W-1:0] radius_squared;
+  logic               outer_next;
+
+  assign square_i = y_i * y_i;
+  assign square_q = y_q * y_q;
+  assign radius_squared = square_i + square_q;
+  assign outer_next = (modulation == MOD_APSK16) && (radius_squared > ring_threshold);
+
+  // OUTER RING POINT DECISION
+  logic near_i_axis;
+  logic near_q_axis;
+
+  assign near_i_axis = SLOPE_HIGH * (SYM_W + 6)'(magnitude_q) < SLOPE_LOW * (SYM_W + 6)'(magnitude_i);
+  assign near_q_axis = SLOPE_LOW * (SYM_W + 6)'(magnitude_q) > SLOPE_HIGH * (SYM_W + 6)'(magnitude_i);
+
+  // WEIGHTED ERROR
+  // Every candidate is scaled and signed before the select, so that only a mux follows the ring compare.
+  function automatic logic [SYM_W-1:0] signed_error(input logic signed [WEIGHTED_W-1:0] weighted, input logic negate);
+    logic signed [SYM_W-1:0] scaled;
+    scaled = SYM_W'(weighted >>> SCALE_SHIFT);
+    return negate ? -scaled : scaled;
+  endfunction
+
+  logic signed [SYM_W-1:0] error_even;
+  logic signed [SYM_W-1:0] error_near_i;
+  logic signed [SYM_W-1:0] error_near_q;
+  logic signed [SYM_W-1:0] error_next;
+
+  assign error_even = signed_error(WEIGHT_EVEN * b - WEIGHT_EVEN * a, flip);
+  assign error_near_i = signed_error(WEIGHT_LARGE * b - WEIGHT_SMALL * a, flip);
+  assign error_near_q = signed_error(WEIGHT_SMALL * b - WEIGHT_LARGE * a, flip);
+
+  always_comb begin
+    if (outer_next && near_i_axis) begin
+      error_next = error_near_i;
+    end else if (outer_next && near_q_axis) begin
+      error_next = error_near_q;
+    end else begin
+      error_next = error_even;
+    end
+  end
+
+  // R5 ERROR
+  always_ff @(posedge clk) begin
+    error <= error_next;
+    ring_outer <= outer_next;
+  end
+
+endmodule
