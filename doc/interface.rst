@@ -121,7 +121,7 @@ a write changes in the RW registers. A write to a command or window register
    * - 0x008
      - ``LOOP_GAIN``
      - RW
-     - 0x0000_1009
+     - 0x0000_160B
      - [4:0] ``K1``, proportional gain 2^-K1. [12:8] ``K2``, integral gain 2^-K2.
    * - 0x00C
      - ``RING``
@@ -136,7 +136,7 @@ a write changes in the RW registers. A write to a command or window register
    * - 0x014
      - ``EST_CFG``
      - RW
-     - 0x0400_4000
+     - 0x0400_7007
      - [3:0] ``SPECTRA_M1``: spectra per run minus one (1 to 16). [15:8] ``PEAK_TH``: peak share of the mean bin in 1/16. [31:16] ``ABORT_GAP``: cycles without a valid group that abort a run (0: never).
    * - 0x018
      - ``F_MANUAL``
@@ -230,22 +230,28 @@ after the request is accepted.
   effect, the response is SLVERR (``2'b10``), ``SP_DATA`` reads 0, and the
   address register does not change.
 
-The estimator is idle when ``EST_BUSY`` reads 0. In continuous mode it is busy
-from the first valid group after ``START`` until ``CONTINUOUS`` is cleared and
-the current run ends.
+The estimator is idle when ``EST_BUSY`` reads 0. It is busy from the moment the
+core takes ``START`` (within 8 ``clk`` cycles of the write response), through
+the wait for the run's first valid group, until the run completes or aborts. In
+continuous mode it is busy from the first valid group that finds it idle until
+that run ends.
 
 Estimator runs
 ~~~~~~~~~~~~~~
 
-A run starts at the first valid group after ``START`` is written, or, with
-``CONTINUOUS`` set, at the first valid group while the estimator is idle. It
+The core takes ``START`` within 8 ``clk`` cycles of its write response, and the
+run begins with the first valid group after that. With ``CONTINUOUS`` set, a
+run also begins with any valid group that finds the estimator idle. A run waits
+for its first group without a time limit. It
 takes ``SPECTRA_M1 + 1`` spectra and then sets ``EST_DONE``, ``SEED_VALID`` or
 ``NO_PEAK``, ``PEAK_BIN``, ``PEAK_VALUE`` and ``SEED``. The spectra of a run take
 fixed samples of the valid groups counted from the run's first group: spectrum
 n uses groups ``2960 n`` to ``2960 n + 511``. At full rate a spectrum therefore
 completes every 2,960 cycles, and ``SPECTRA`` counts them.
 
-A run aborts when no valid group arrives for ``ABORT_GAP`` consecutive cycles.
+Once a run has its first group, and until its last sample is captured, it
+aborts when no valid group arrives for ``ABORT_GAP`` consecutive cycles. After
+the last sample the run finishes without further input.
 It then drops its partial spectra, sets ``ABORTED`` and leaves the results of
 the last completed run in place. The contents of the spectrum memory are
 undefined after an abort.

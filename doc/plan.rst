@@ -330,3 +330,145 @@ With b the peak bin, taken as signed (b − 512 for b ≥ 256)::
 
 since bin b is a fourth-power offset of b·(Rs/LANES)/512, that is, a carrier
 offset of b·Rs/(2048·LANES).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - clock
+     - port
+     - period
+     - notes
+   * - ``clk``
+     - ``clk``
+     - 8.333 ns
+     - core, 120 MHz
+   * - ``axil_clk``
+     - ``axil_clk``
+     - 16.666 ns
+     - AXI4-Lite, 60 MHz, divided outside from the same source, rising edges
+       on every other ``clk`` rising edge
+
+The two clocks are related, so every path between them is timed as a
+synchronous path. There is no asynchronous clock and no virtual clock. Data
+between the domains crosses without synchronizers. An event crosses as a
+toggle, which the other side compares with its previous value, so a one-cycle
+pulse of ``clk`` is never missed by ``axil_clk`` and a two-cycle pulse of
+``axil_clk`` is never taken twice by ``clk``.
+
+In scan shift the tester drives both clock ports with one 25 MHz clock (40 ns),
+with ``scan_en`` and ``scan_mode`` high. The SDC files are
+``constraints/func.sdc`` and ``constraints/shift.sdc``.
+
+Four ``cr_reset_sync`` instances release the resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - reset
+     - clock
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - tracking path, estimator, configuration copy
+   * - ``axil_rst_n``
+     - ``axil_clk``
+     - registers and the AXI4-Lite handshake
+   * - ``rst_n`` and ``axil_rst_n``
+     - ``clk``
+     - core ends of the crossing pairs
+   * - ``rst_n`` and ``axil_rst_n``
+     - ``axil_clk``
+     - register ends of the crossing pairs
+
+Each is asserted asynchronously and released after two edges of its clock. In
+``scan_mode`` the synchronizers are bypassed so that the tester controls reset.
+What a reset of each domain alone does is stated in interface.rst.
+
+Clock gating and idle power
+---------------------------
+
+Between passes the terminal sees no valid symbols for most of an orbit, so the
+idle standard-cell power must fall to 15% of the sustained workload. Leaf gates
+alone leave the whole clock tree toggling, so each large branch has a gate near
+the root:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - gate
+     - clocks
+     - enable
+   * - ``u_track_gate``
+     - lanes R1 to R6, loop, output data register
+     - valid at the input port or in R0 to R6, pending F or seed load,
+       configuration reload
+   * - ``u_est_gate``
+     - estimator and its six SRAM clocks
+     - run in progress, pending start, pending window access, continuous mode
+       with a valid input
+
+Each enable is a flop on the free branch (``cr_gate_ctrl``) that ORs its
+wake-up terms, so no branch waits for an event that only its own clock could
+see. The gate latches its enable up to the tree's insertion delay before the
+root edge, so nothing sits between the flop and the gate. The input registers,
+the valid pipeline, ``cr_lock``, the core side of the crossings, the gate
+enables and the reset synchronizers stay on the free branch. In the
+``axil_clk`` domain the register groups sit behind leaf gates on their write
+enables, and the handshake logic runs free. Below the root gates, leaf gates
+on pipeline and register enables take the rest.
+
+All gates are ``cr_clock_gate``, which wraps ``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``. The kit marks its gating cells as not for synthesis, so
+they are instantiated and never inferred from the kit's defaults.
+
+In idle, only the free branch toggles: roughly 600 flops of about 6,000 (the
+input registers, valid pipeline, lock detector and crossings), the two root
+gates, the trunk of ``clk`` up to them and the ``axil_clk`` handshake. With a
+clock tree and flop clock pins about two thirds of full-load standard-cell
+power, this is an estimate of 8 to 10% of the workload, against the 15% limit.
+The measured figure on the routed netlist is recorded in runs/.
+
+Scan
+----
+
+Full scan in 8 chains, stitched by location after the first global placement
+and balanced to within one flop. A chain holds flops of one clock, or crosses
+once through a lockup latch (``sg13g2_dllrq_1``). The scan flops are
+``sg13g2_sdfrbp_1`` and ``sg13g2_sdfrbpq_1``. No chain ends on a
+synchronizer's first stage. ``scan_in`` pins sit on the west edge and
+``scan_out`` on the east. The RTL carries the scan ports from the start, with
+``scan_out`` tied low until the chains are stitched.
+
+Budgets
+-------
+
+SRAM read paths. Read data goes from the macro straight into the wrapper's
+flop. At the slow corner the macros' clock-to-output is 5.13 to 5.44 ns
+(``1P_256x32``), 5.25 to 5.57 ns (``2P_256x32``), 6.38 to 6.69 ns
+(``1P_512x32``) and 6.56 to 6.86 ns (``2P_512x32``), from the kit's Liberty.
+With 5% late derate, 250 ps of uncertainty and about 150 ps of flop setup, the
+512-word macros leave 8.333 − (6.86 × 1.05 + 0.25 + 0.15) = 0.73 ns for wire
+and skew, so the flop sits at the pin edge. The 256-word ones leave 1.9 ns.
+
+SRAM hold. Address and data hold at the macros is up to 1.38 ns at the slow
+corner (0.31 ns at the smallest slew). The flow repairs it with delay cells on
+the address and data nets, or with a macro clock slightly early within the
+skew target.
+
+Loop recurrence. The only one-cycle loops are F (one 32-bit adder with a
+multiplexer for the loads) and P (a 3:2 compressor and one 32-bit adder). At
+the slow corner a 32-bit adder takes about 1.5 ns, far inside 8.333 ns.
+
+Ports. Inputs on the symbol stream arrive 3.3 ns after the clock and outputs
+are due 3.8 ns before the next, so the input register and the output register
+sit at the ports with no logic. AXI4-Lite ports have 9.2 ns of the 16.666 ns
+clock on each side. In shift, the tester takes 16 ns of the 40 ns at each scan
+port.
+
+IR drop. 3% of 1.2 V is 36 mV per rail.

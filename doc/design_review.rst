@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through it and reported faults with a failing case. Every fix below is now in
+the plan (plan.rst and interface.rst). The last column names the testbench run
+(``tb/siaya_cr_tb.sv``, selected by ``+test=NAME``) or the flow step that covers
+the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - P took a group's ``LANES``·F advance only when the group's correction
+       arrived, so a group's phase depended on how many valid groups were in
+       flight. One idle cycle at a 5 MHz offset rotated the next 24 symbols by
+       15°, the half-width of the 16APSK outer ring, and by 45° at 15 MHz.
+     - high
+     - P advances by ``LANES``·F under the valid of the group entering (v0).
+       Only the correction and the update of F wait for the group's own valid
+       (v6).
+     - ``test=gaps``: irregular gaps at +15 MHz, stream bit-exact against the
+       model, whose own test holds the phase error from the carrier phase
+   * - R2
+     - Toggle crossings had one end in each reset domain. A core reset alone
+       cleared the core's copy of a start toggle, and the first cycle after
+       release started a run nobody asked for. A register reset alone did the
+       same, and its asynchronous assertion could upset the sampling flop.
+     - high
+     - Both ends of every crossing pair are reset by either reset, each end
+       through its own synchronizer. The core works from a configuration copy
+       loaded on a crossing event or after a reset. Window accesses during a
+       core reset answer SLVERR.
+     - ``test=resets``: each reset alone during a pending start and a pending
+       window access, with an access in the first cycle after release
+   * - R3
+     - A filtered decision-directed error could not tell lock from no lock in
+       16APSK: the mean absolute error was 0.141 locked and 0.146 unlocked at
+       9 dB.
+     - high
+     - The lock metric is the fourth-power coherence of lane 0 (every QPSK
+       symbol, the 16APSK inner ring only) against a share of the mean |y|⁴.
+     - ``test=lowsnr``: lock and loss of lock at 4 dB (QPSK) and 9 dB (16APSK)
+   * - R4
+     - Six macros did not fit two rows across a 1.80 mm core. The accumulator
+       row needed 1,805 µm before halos.
+     - high
+     - North row ``u_cap0``, ``u_cap1``, ``u_bank1``. South row ``u_accum``,
+       ``u_bank0`` under ``u_bank1``. ``u_twiddle`` turned into a column at
+       the east end of the bank channel. 20 µm halos. Widest line 1,655 µm.
+     - floorplan check in CI (``scripts/check_floorplan.tcl``) and the
+       placement picture in runs/
+   * - R5
+     - The unit table summed to 28,800 cells, not 27,000, and the estimator
+       band would have been 91% full while the tracking band sat at 29%.
+     - medium
+     - Counts corrected, outline derived from the measured content, estimator
+       band height from its content, ``est_power4`` beside lane 0.
+     - cell count per unit at first synthesis and density per band at first
+       placement (runs/)
+   * - R6
+     - A run capturing when a pass ended waited through the whole gap with its
+       root gate open, and the next pass mixed old and new Doppler.
+     - medium
+     - A run aborts after ``ABORT_GAP`` cycles without a valid group, drops its
+       partial spectra and sets ``ABORTED``.
+     - ``test=est_edges``: a run cut by a gap, then a clean run
+   * - R7
+     - A flat or all-zero spectrum still seeded the NCO (bin 0 seeded F = 0
+       while the loop tracked).
+     - medium
+     - The seed is valid only when the peak exceeds ``PEAK_TH``/16 of the mean
+       bin. Otherwise ``NO_PEAK`` is set and F is kept.
+     - ``test=est_edges``: zero spectrum
+   * - R8
+     - I² + Q² of 16-bit words summed in 32 bits wrapped after four spectra of
+       a full-scale tone, and the peak search then seeded a wrong bin.
+     - medium
+     - The magnitude is shifted right by log2 of the largest N (16) before it
+       is added, and the sum saturates.
+     - ``test=est_edges``: full-scale tone over 16 spectra
+   * - R9
+     - Root gates opened only on valid history or a running estimator, so a
+       start written while idle never reached the estimator, and a manual F
+       write between passes was lost.
+     - medium
+     - Each root gate's enable is a flop on the free branch that ORs every
+       wake-up term (start, window access, F load, configuration update, valid
+       history).
+     - ``test=window``: start from idle, manual F write and readback between
+       passes
+   * - R10
+     - Auto-seed on every completion kicked a locked loop by up to half a bin
+       (29.3 kHz with four lanes), about 15° of peak phase error.
+     - medium
+     - A valid seed is loaded only while unlocked, or when it differs from F by
+       more than one bin. Otherwise it is only reported.
+     - ``test=seedlock``: repeated runs while locked, stream bit-exact with no
+       reload
+   * - R11
+     - The magnitude pass visits bins in bit-reversed order. A tone in bin 1
+       sits at location 256 and would seed −15 MHz, and a strict compare kept
+       bin 64 over bin 2 on a tie.
+     - medium
+     - ``u_accum`` and the peak register are addressed by bin = bitrev9(L). On
+       equal values the smaller bin is kept.
+     - ``test=est_edges``: tone in bin 1 and two equal peaks

@@ -1,0 +1,1886 @@
+module siaya_cr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SIZES
+  localparam int LANES = 4;
+  localparam int STREAM_W = 20 * LANES;
+  localparam longint LATENCY = 5;
+  localparam int GROUP_MAX = 1 << 17;
+  localparam int REG_MAX = 1024;
+  localparam int LOCK_MAX = 8192;
+  localparam int SEGMENT_MAX = 16;
+  localparam int AXI_TIMEOUT = 100;       // axil_clk cycles from request to response
+  localparam int ERROR_LIMIT = 12;
+  localparam longint SPECTRUM_CYCLES = 2960;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_LOOP_GAIN = 12'h008;
+  localparam logic [11:0] ADDR_RING = 12'h00C;
+  localparam logic [11:0] ADDR_LOCK_CFG = 12'h010;
+  localparam logic [11:0] ADDR_EST_CFG = 12'h014;
+  localparam logic [11:0] ADDR_F_MANUAL = 12'h018;
+  localparam logic [11:0] ADDR_EST_CMD = 12'h01C;
+  localparam logic [11:0] ADDR_STATUS = 12'h020;
+  localparam logic [11:0] ADDR_SPECTRA = 12'h024;
+  localparam logic [11:0] ADDR_PEAK_BIN = 12'h028;
+  localparam logic [11:0] ADDR_PEAK_VALUE = 12'h02C;
+  localparam logic [11:0] ADDR_F_CURRENT = 12'h030;
+  localparam logic [11:0] ADDR_SEED = 12'h034;
+  localparam logic [11:0] ADDR_TW_ADDR = 12'h040;
+  localparam logic [11:0] ADDR_TW_DATA = 12'h044;
+  localparam logic [11:0] ADDR_SP_ADDR = 12'h048;
+  localparam logic [11:0] ADDR_SP_DATA = 12'h04C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4352_0104;
+  localparam logic [31:0] LOOP_GAIN_RESET = 32'h0000_160B;
+  localparam logic [31:0] RING_RESET = 32'h0001_2000;
+  localparam logic [31:0] LOCK_CFG_RESET = 32'h0000_0A30;
+  localparam logic [31:0] EST_CFG_RESET = 32'h0400_7007;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // STATUS BITS
+  localparam int ST_LOCK = 0;
+  localparam int ST_BUSY = 1;
+  localparam int ST_DONE = 2;
+  localparam int ST_SEED_VALID = 3;
+  localparam int ST_NO_PEAK = 4;
+  localparam int ST_ABORTED = 5;
+  localparam int ST_SEED_LOADED = 6;
+  localparam int ST_CORE_RESET = 8;
+
+  localparam logic [31:0] EMPTY_WORD = 32'hDEAD_BEEF;   // marks array entries that no file has filled
+
+  // PORTS
+  logic                clk;
+  logic                rst_n;
+  logic                axil_clk;
+  logic                axil_rst_n;
+  logic                s_axis_tvalid;
+  logic [STREAM_W-1:0] s_axis_tdata;
+  wire                 m_axis_tvalid;
+  wire  [STREAM_W-1:0] m_axis_tdata;
+  wire                 m_axis_tuser;
+  logic [11:0]         s_axil_awaddr;
+  logic                s_axil_awvalid;
+  wire                 s_axil_awready;
+  logic [31:0]         s_axil_wdata;
+  logic [3:0]          s_axil_wstrb;
+  logic                s_axil_wvalid;
+  wire                 s_axil_wready;
+  wire  [1:0]          s_axil_bresp;
+  wire                 s_axil_bvalid;
+  logic                s_axil_bready;
+  logic [11:0]         s_axil_araddr;
+  logic                s_axil_arvalid;
+  wire                 s_axil_arready;
+  wire  [31:0]         s_axil_rdata;
+  wire  [1:0]          s_axil_rresp;
+  wire                 s_axil_rvalid;
+  logic                s_axil_rready;
+  logic                scan_en;
+  logic                scan_mode;
+  logic [7:0]          scan_in;
+  wire  [7:0]          scan_out;
+
+  siaya_cr dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axil_clk       (axil_clk),
+    .axil_rst_n     (axil_rst_n),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tdata   (s_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN STATE
+  string   test_name;
+  int      error_count;
+  bit      checks_on;
+  longint  watchdog_cycles;
+  real     period_ns;
+  longint  cycle;          // clk rising edges so far
+  longint  axil_cycle;     // axil_clk rising edges so far
+  longint  half_index;
+
+  // CLOCKS
+  // Both clocks come from one time base, and every axil_clk rising edge is set in the
+  // same step as a clk rising edge, so that no flop sees the other clock's edge a delta late.
+
+  initial begin
+    period_ns = 8.333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    cycle = 0;
+    axil_cycle = 0;
+    half_index = 0;
+    clk = 1'b0;
+    axil_clk = 1'b0;
+    forever begin
+      half_index++;
+      #(half_index * period_ns / 2.0 - $realtime);
+      if (half_index % 2 == 1) begin
+        cycle++;
+        if (cycle % 2 == 1) begin
+          axil_cycle++;
+          axil_clk = 1'b1;
+        end else begin
+          axil_clk = 1'b0;
+        end
+        clk = 1'b1;
+      end else begin
+        clk = 1'b0;
+      end
+    end
+  end
+
+  // Inputs change at the clk falling edge after an axil_clk rising edge (drive point)
+  // and outputs are read at the clk falling edge before one (sample point).
+  task automatic wait_clk(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic axil_drive_point();
+    do @(negedge clk); while (axil_clk !== 1'b1);
+  endtask
+
+  task automatic axil_sample_point();
+    do @(negedge clk); while (axil_clk !== 1'b0);
+  endtask
+
+  // PSEUDO-RANDOM SOURCE
+  // A local generator keeps every run repeatable whatever seeds the simulator is given.
+  logic [63:0] random_state;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic logic [STREAM_W-1:0] random_group();
+    logic [95:0] bits;
+    bits = {next_random(), next_random(), next_random()};
+    return bits[STREAM_W-1:0];
+  endfunction
+
+  // CASE DATA
+  logic [31:0]         case_meta [0:3];
+  logic [31:0]         segment_meta [0:7];
+  logic [31:0]         reg_words [0:REG_MAX-1];
+  logic [80:0]         input_words [0:GROUP_MAX-1];
+  logic [79:0]         output_words [0:GROUP_MAX-1];
+  logic [31:0]         lock_words [0:LOCK_MAX-1];
+  logic [31:0]         est_words [0:7];
+  logic [31:0]         spectrum_words [0:511];
+  logic [31:0]         twiddle_words [0:255];
+
+  // STREAM DRIVER STATE
+  bit          play_active;
+  int          play_index;
+  int          play_count;
+  bit          random_traffic;      // valid groups of random data when no case input plays
+  bit          idle_noise;          // random data under a low valid when nothing plays
+  bit          taken_ring [0:15];   // group taken at clk edge n, at n mod 16
+  int          reset_high_edges;    // consecutive clk edges with rst_n high
+  longint      groups_taken;
+
+  // RESET REQUESTS
+  // A request names the first clk edge after which it may act; resets change only at drive points.
+  longint      core_reset_at;
+  logic        core_reset_level;
+  longint      axil_reset_at;
+  logic        axil_reset_level;
+  longint      axil_release_axil_cycle;
+
+  // STREAM MONITOR STATE
+  logic [STREAM_W-1:0] last_output;
+  bit          compare_outputs;
+  longint      compare_stop_edge;   // groups taken from this edge on are not compared
+  int          output_expected;
+  int          output_index;
+  int          output_seen;
+  longint      output_groups;
+  longint      first_output_cycle;
+  realtime     first_output_time;
+  realtime     last_output_time;
+
+  // LOCK MONITOR STATE
+  bit          lock_checks;
+  bit          lock_known;
+  bit          lock_value;
+  longint      lock_from;
+  int          lock_symbols;
+  int          lock_window_index;
+  bit          lock_expect_known [0:LOCK_MAX-1];
+  bit          lock_expect_value [0:LOCK_MAX-1];
+  bit          lock_seen_high;
+
+  // REGISTER SHADOWS
+  logic [31:0] ctrl_shadow;
+  logic [31:0] loop_gain_shadow;
+  logic [31:0] ring_shadow;
+  logic [31:0] lock_cfg_shadow;
+  logic [31:0] est_cfg_shadow;
+  logic [31:0] f_manual_shadow;
+
+  // AXI4-LITE MONITOR STATE
+  longint      address_accepts;
+  longint      data_accepts;
+  longint      write_responses;
+  longint      read_accepts;
+  longint      read_responses;
+  bit          b_waiting;
+  logic [1:0]  b_held;
+  bit          r_waiting;
+  logic [33:0] r_held;
+  logic [11:0] read_address_taken;  // address of the read now being answered
+
+  // AXI4-LITE MASTER STATE
+  bit          write_busy;
+  bit          read_busy;
+  bit          stall_responses;     // random low bready and rready
+  bit          write_accepted;      // set at the sample point before the write is taken
+  bit          read_accepted;
+  longint      write_address_edge;  // axil_clk edge that took the address
+  longint      write_data_edge;
+  longint      read_address_edge;
+
+  // CASE PLAYER STATE
+  int          segment_count;
+  bit          case_uses_estimator;
+  bit          spectra_polling;
+  longint      spectra_change_cycle [0:63];
+  int          spectra_changes_seen;
+  bit          seed_watch_on;
+  bit          seed_load_seen;
+  int          helpers_running;   // forked checkers still using the register port
+  bit          window_probe_on;
+  int          window_probe_busy;
+  int          window_probe_done;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("ERROR test=%s cycle %0d (%0.1f ns): %s", test_name, cycle, $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL test=%s: stopped after %0d errors", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  task automatic clear_lock_state();
+    lock_known = 1'b1;
+    lock_value = 1'b0;
+    lock_from = 0;
+    lock_symbols = 0;
+    lock_window_index = 0;
+  endtask
+
+  task automatic clear_shadows();
+    ctrl_shadow = 32'h0;
+    loop_gain_shadow = LOOP_GAIN_RESET;
+    ring_shadow = RING_RESET;
+    lock_cfg_shadow = LOCK_CFG_RESET;
+    est_cfg_shadow = EST_CFG_RESET;
+    f_manual_shadow = 32'h0;
+  endtask
+
+  function automatic int lock_window_size();
+    int log2;
+    log2 = int'(lock_cfg_shadow[11:8]);
+    if (log2 < 4) log2 = 4;
+    return 1 << log2;
+  endfunction
+
+  // STREAM CHECKS
+  task automatic check_stream();
+    logic expected_valid;
+    logic signed [9:0] lane_i;
+    logic signed [9:0] lane_q;
+    int   power;
+
+    expected_valid = taken_ring[int'((cycle + 16 - LATENCY) % 16)];
+    if (rst_n !== 1'b1) expected_valid = 1'b0;
+    if (m_axis_tvalid !== expected_valid) begin
+      fail($sformatf("m_axis_tvalid is %b, expected %b (group taken at edge %0d)",
+                     m_axis_tvalid, expected_valid, cycle - LATENCY));
+    end
+    if ($isunknown(m_axis_tuser)) fail("m_axis_tuser is unknown");
+    if ($isunknown(m_axis_tdata)) fail("m_axis_tdata is unknown");
+
+    if (m_axis_tvalid === 1'b1) begin
+      output_groups++;
+      output_seen++;
+      if (first_output_cycle < 0) begin
+        first_output_cycle = cycle;
+        first_output_time = $realtime;
+      end
+      last_output_time = $realtime;
+      if (compare_outputs && cycle - LATENCY < compare_stop_edge) begin
+        if (output_index >= output_expected) begin
+          fail($sformatf("output group %0d is beyond the %0d expected", output_index, output_expected));
+        end else if (m_axis_tdata !== output_words[output_index]) begin
+          fail($sformatf("output group %0d: expected %h got %h", output_index,
+                         output_words[output_index], m_axis_tdata));
+        end
+        output_index++;
+      end
+      last_output = m_axis_tdata;
+
+      lane_i = m_axis_tdata[9:0];
+      lane_q = m_axis_tdata[19:10];
+      power = int'(lane_i) * int'(lane_i) + int'(lane_q) * int'(lane_q);
+      if (ctrl_shadow[2:1] != 2'd2 || power <= int'(ring_shadow[19:0])) begin
+        lock_symbols++;
+        if (lock_symbols >= lock_window_size()) begin
+          lock_symbols = 0;
+          if (lock_window_index < LOCK_MAX && lock_expect_known[lock_window_index]) begin
+            lock_known = 1'b1;
+            lock_value = lock_expect_value[lock_window_index];
+          end else begin
+            lock_known = 1'b0;
+          end
+          lock_from = cycle + 7;
+          lock_window_index++;
+        end
+      end
+    end else if (m_axis_tdata !== last_output) begin
+      fail($sformatf("m_axis_tdata changed to %h without a valid group (held %h)", m_axis_tdata, last_output));
+    end
+
+    if (m_axis_tuser === 1'b1) lock_seen_high = 1'b1;
+    if (lock_checks && lock_known && cycle >= lock_from && m_axis_tuser !== lock_value) begin
+      fail($sformatf("lock flag is %b, expected %b after lock window %0d",
+                     m_axis_tuser, lock_value, lock_window_index - 1));
+    end
+  endtask
+
+  // AXI4-LITE PORT CHECKS
+  task automatic check_axil_ports();
+    if (axil_rst_n !== 1'b1) begin
+      if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0) begin
+        fail($sformatf("AXI4-Lite ready or valid output high in register reset (aw %b w %b b %b ar %b r %b)",
+                       s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+      end
+      address_accepts = 0;
+      data_accepts = 0;
+      write_responses = 0;
+      read_accepts = 0;
+      read_responses = 0;
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+      return;
+    end
+
+    if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid})) begin
+      fail("AXI4-Lite ready or valid output unknown");
+    end
+    if (b_waiting && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== b_held)) begin
+      fail("write response dropped or changed while bready was low");
+    end
+    if (r_waiting && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== r_held)) begin
+      fail("read response dropped or changed while rready was low");
+    end
+    if (s_axil_bvalid === 1'b1) begin
+      if ($isunknown(s_axil_bresp)) fail("bresp unknown");
+      if (address_accepts <= write_responses || data_accepts <= write_responses) begin
+        fail("write response with no write outstanding");
+      end
+    end
+    // The spectrum memory is not reset, so SP_DATA may read unknown before a run has written it.
+    if (s_axil_rvalid === 1'b1) begin
+      if ($isunknown(s_axil_rresp)) fail("rresp unknown");
+      if ($isunknown(s_axil_rdata) && {read_address_taken[11:2], 2'b00} != ADDR_SP_DATA) fail("rdata unknown");
+      if (read_accepts <= read_responses) fail("read response with no read outstanding");
+    end
+
+    b_waiting = s_axil_bvalid === 1'b1 && s_axil_bready !== 1'b1;
+    b_held = s_axil_bresp;
+    r_waiting = s_axil_rvalid === 1'b1 && s_axil_rready !== 1'b1;
+    r_held = {s_axil_rresp, s_axil_rdata};
+    if (s_axil_awvalid && s_axil_awready === 1'b1) address_accepts++;
+    if (s_axil_wvalid && s_axil_wready === 1'b1) data_accepts++;
+    if (s_axil_bvalid === 1'b1 && s_axil_bready) write_responses++;
+    if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+      read_accepts++;
+      read_address_taken = s_axil_araddr;
+    end
+    if (s_axil_rvalid === 1'b1 && s_axil_rready) read_responses++;
+  endtask
+
+  // PORT DRIVER
+  always @(negedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL test=%s: watchdog", test_name);
+      $finish;
+    end
+
+    if (checks_on) begin
+      check_stream();
+      if (axil_clk === 1'b0) check_axil_ports();
+    end
+
+    // resets
+    if (axil_clk === 1'b1 && core_reset_at >= 0 && cycle >= core_reset_at) begin
+      rst_n = core_reset_level;
+      core_reset_at = -1;
+      if (!core_reset_level) begin
+        for (int i = 0; i < 16; i++) taken_ring[i] = 1'b0;
+        last_output = '0;
+        clear_lock_state();
+      end
+    end
+    if (axil_clk === 1'b1 && axil_reset_at >= 0 && cycle >= axil_reset_at) begin
+      axil_rst_n = axil_reset_level;
+      axil_reset_at = -1;
+      if (axil_reset_level) axil_release_axil_cycle = axil_cycle;
+    end
+
+    // next input group
+    if (play_active) begin
+      s_axis_tvalid = input_words[play_index][80];
+      s_axis_tdata = input_words[play_index][79:0];
+      play_index++;
+      if (play_index >= play_count) play_active = 1'b0;
+    end else if (random_traffic) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = random_group();
+    end else begin
+      s_axis_tvalid = 1'b0;
+      if (idle_noise) s_axis_tdata = random_group();
+    end
+    reset_high_edges = (rst_n === 1'b1) ? reset_high_edges + 1 : 0;
+    taken_ring[int'((cycle + 1) % 16)] = s_axis_tvalid && reset_high_edges >= 3;
+    if (s_axis_tvalid && reset_high_edges >= 3) groups_taken++;
+  end
+
+  // The core reloads its configuration from the registers' reset values after release.
+  always @(posedge axil_rst_n) clear_shadows();
+
+  // The valid must fall with rst_n itself, not at the next clock edge.
+  always @(negedge rst_n) begin
+    #0.5;
+    if (checks_on && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid still high 0.5 ns after rst_n fell");
+  end
+
+  // AXI4-LITE MASTER
+
+  function automatic logic ready_draw();
+    logic [31:0] value;
+    value = next_random();
+    return !(stall_responses && value[0]);
+  endfunction
+
+  task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [1:0] response, output bit lost);
+    bit address_done;
+    bit data_done;
+    bit done;
+    int waited;
+
+    while (write_busy) axil_drive_point();
+    write_busy = 1'b1;
+    write_accepted = 1'b0;
+    axil_drive_point();
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = ready_draw();
+    address_done = 1'b0;
+    data_done = 1'b0;
+    done = 1'b0;
+    lost = 1'b0;
+    waited = 0;
+    response = 2'bxx;
+
+    forever begin
+      axil_sample_point();
+      if (axil_rst_n !== 1'b1) begin
+        lost = 1'b1;
+        break;
+      end
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        response = s_axil_bresp;
+        done = 1'b1;
+      end
+      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+        address_done = 1'b1;
+        write_address_edge = axil_cycle + 1;
+      end
+      if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+        data_done = 1'b1;
+        write_data_edge = axil_cycle + 1;
+      end
+      if (address_done && data_done) write_accepted = 1'b1;
+      if (done) break;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write to %h: no response after %0d axil_clk cycles", address, AXI_TIMEOUT));
+        lost = 1'b1;
+        break;
+      end
+      axil_drive_point();
+      if (address_done) s_axil_awvalid = 1'b0;
+      if (data_done) s_axil_wvalid = 1'b0;
+      s_axil_bready = ready_draw();
+    end
+
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    if (lost) s_axil_bready = 1'b0;
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axil_read_raw(input logic [11:0] address, output logic [31:0] data,
+                               output logic [1:0] response, output bit lost);
+    bit address_done;
+    bit done;
+    int waited;
+
+    while (read_busy) axil_drive_point();
+    read_busy = 1'b1;
+    read_accepted = 1'b0;
+    axil_drive_point();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = ready_draw();
+    address_done = 1'b0;
+    done = 1'b0;
+    lost = 1'b0;
+    waited = 0;
+    response = 2'bxx;
+    data = 'x;
+
+    forever begin
+      axil_sample_point();
+      if (axil_rst_n !== 1'b1) begin
+        lost = 1'b1;
+        break;
+      end
+      if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
+        response = s_axil_rresp;
+        data = s_axil_rdata;
+        done = 1'b1;
+      end
+      if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+        address_done = 1'b1;
+        read_address_edge = axil_cycle + 1;
+        read_accepted = 1'b1;
+      end
+      if (done) break;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of %h: no response after %0d axil_clk cycles", address, AXI_TIMEOUT));
+        lost = 1'b1;
+        break;
+      end
+      axil_drive_point();
+      if (address_done) s_axil_arvalid = 1'b0;
+      s_axil_rready = ready_draw();
+    end
+
+    s_axil_arvalid = 1'b0;
+    if (lost) s_axil_rready = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  // Shadow copies follow what the core should be working with.
+  task automatic note_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] mask;
+    mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    case ({address[11:2], 2'b00})
+      ADDR_CTRL: ctrl_shadow = (ctrl_shadow & ~mask) | (data & mask & 32'h37);
+      ADDR_LOOP_GAIN: loop_gain_shadow = (loop_gain_shadow & ~mask) | (data & mask & 32'h1F1F);
+      ADDR_RING: ring_shadow = (ring_shadow & ~mask) | (data & mask & 32'hF_FFFF);
+      ADDR_LOCK_CFG: lock_cfg_shadow = (lock_cfg_shadow & ~mask) | (data & mask & 32'hFFF);
+      ADDR_EST_CFG: est_cfg_shadow = (est_cfg_shadow & ~mask) | (data & mask & 32'hFFFF_FF0F);
+      ADDR_F_MANUAL: f_manual_shadow = (f_manual_shadow & ~mask) | (data & mask);
+      default: ;
+    endcase
+  endtask
+
+  task automatic write_strobe(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    bit lost;
+    axil_write_raw(address, data, strobe, response, lost);
+    if (lost) fail($sformatf("write of %h to %h lost", data, address));
+    else if (response !== expected) begin
+      fail($sformatf("write of %h to %h: response %b, expected %b", data, address, response, expected));
+    end
+    if (!lost && response === OKAY) note_write(address, data, strobe);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    write_strobe(address, data, 4'hF);
+  endtask
+
+  task automatic read_response(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] response;
+    bit lost;
+    axil_read_raw(address, data, response, lost);
+    if (lost) fail($sformatf("read of %h lost", address));
+    else if (response !== expected) begin
+      fail($sformatf("read of %h: response %b, expected %b", address, response, expected));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    read_response(address, data, OKAY);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Reads a register until it shows a value; bounded by a number of reads.
+  task automatic poll_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                               input int reads, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < reads; i++) begin
+      read_register(address, data);
+      if ((data & mask) === expected) return;
+      wait_clk(8);
+    end
+    fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, expected, mask));
+  endtask
+
+  // RESETS
+  task automatic assert_core_reset();
+    core_reset_level = 1'b0;
+    core_reset_at = cycle;
+    wait (rst_n === 1'b0);
+  endtask
+
+  task automatic release_core_reset();
+    core_reset_level = 1'b1;
+    core_reset_at = cycle;
+    wait (rst_n === 1'b1);
+  endtask
+
+  task automatic assert_axil_reset();
+    axil_reset_level = 1'b0;
+    axil_reset_at = cycle;
+    wait (axil_rst_n === 1'b0);
+  endtask
+
+  task automatic release_axil_reset();
+    axil_reset_level = 1'b1;
+    axil_reset_at = cycle;
+    wait (axil_rst_n === 1'b1);
+  endtask
+
+  // Both resets together, then the register side, then the core.
+  task automatic reset_both();
+    assert_core_reset();
+    assert_axil_reset();
+    wait_clk(10);
+    release_axil_reset();
+    release_core_reset();
+    wait_clk(8);
+  endtask
+
+  // VECTOR FILES
+  function automatic string case_path(input string name);
+    return $sformatf("tests/cases/%s", name);
+  endfunction
+
+  task automatic vector_error(input string message);
+    fail($sformatf("test vectors: %s", message));
+  endtask
+
+  task automatic load_case_meta(input string name, output int segments);
+    for (int i = 0; i < 4; i++) case_meta[i] = EMPTY_WORD;
+    $readmemh({case_path(name), "/meta.memh"}, case_meta);
+    segments = int'(case_meta[0]);
+    if (case_meta[0] === EMPTY_WORD || segments < 1 || segments > SEGMENT_MAX) begin
+      vector_error($sformatf("%s/meta.memh is missing or names no usable segment count", case_path(name)));
+      segments = 0;
+    end
+  endtask
+
+  task automatic load_segment_meta(input string name, input int segment);
+    string folder;
+    folder = $sformatf("%s/seg%0d", case_path(name), segment);
+    for (int i = 0; i < 8; i++) segment_meta[i] = EMPTY_WORD;
+    $readmemh({folder, "/meta.memh"}, segment_meta);
+    for (int i = 0; i < 6; i++) begin
+      if (segment_meta[i] === EMPTY_WORD) vector_error($sformatf("%s/meta.memh has fewer than 6 lines", folder));
+    end
+    if (segment_meta[0] > GROUP_MAX || segment_meta[1] > GROUP_MAX || segment_meta[2] > LOCK_MAX) begin
+      vector_error($sformatf("%s: segment larger than the testbench holds", folder));
+    end
+    for (int i = 0; i < REG_MAX; i++) reg_words[i] = EMPTY_WORD;
+    $readmemh({folder, "/regs.memh"}, reg_words);
+    if (register_pairs() < 0) vector_error($sformatf("%s/regs.memh has no FFFFFFFF end", folder));
+  endtask
+
+  function automatic int register_pairs();
+    for (int i = 0; i + 1 < REG_MAX; i += 2) begin
+      if (reg_words[i] === 32'hFFFF_FFFF) return i / 2;
+      if (reg_words[i] === EMPTY_WORD) return -1;
+    end
+    return -1;
+  endfunction
+
+  task automatic load_segment_data(input string name, input int segment);
+    string folder;
+    int inputs;
+    int outputs;
+    int windows;
+
+    folder = $sformatf("%s/seg%0d", case_path(name), segment);
+    inputs = int'(segment_meta[0]);
+    outputs = int'(segment_meta[1]);
+    windows = int'(segment_meta[2]);
+
+    if (inputs > 0) begin
+      input_words[inputs - 1] = {1'b0, 48'h0, EMPTY_WORD};
+      if (inputs < GROUP_MAX) input_words[inputs] = {1'b0, 48'h0, EMPTY_WORD};
+      $readmemh({folder, "/input.memh"}, input_words);
+      if (input_words[inputs - 1] === {1'b0, 48'h0, EMPTY_WORD}) vector_error($sformatf("%s/input.memh is short", folder));
+      if (inputs < GROUP_MAX && input_words[inputs] !== {1'b0, 48'h0, EMPTY_WORD}) begin
+        vector_error($sformatf("%s/input.memh is longer than meta says", folder));
+      end
+    end
+    if (outputs > 0) begin
+      output_words[outputs - 1] = {48'h0, EMPTY_WORD};
+      $readmemh({folder, "/output.memh"}, output_words);
+      if (output_words[outputs - 1] === {48'h0, EMPTY_WORD}) vector_error($sformatf("%s/output.memh is short", folder));
+    end
+    if (windows > 0) begin
+      lock_words[windows - 1] = EMPTY_WORD;
+      $readmemh({folder, "/lock.memh"}, lock_words);
+      if (lock_words[windows - 1] === EMPTY_WORD) vector_error($sformatf("%s/lock.memh is short", folder));
+    end
+    if (segment_meta[3] != 0) begin
+      est_words[3] = EMPTY_WORD;
+      $readmemh({folder, "/est.memh"}, est_words);
+      if (est_words[3] === EMPTY_WORD) vector_error($sformatf("%s/est.memh is short", folder));
+    end
+    if (segment_meta[4] != 0) begin
+      spectrum_words[511] = EMPTY_WORD;
+      $readmemh({folder, "/spectrum.memh"}, spectrum_words);
+      if (spectrum_words[511] === EMPTY_WORD) vector_error($sformatf("%s/spectrum.memh is short", folder));
+    end
+  endtask
+
+  // TWIDDLE TABLE
+  // The table file is checked against the rounding rule before use.
+  task automatic load_twiddle_table();
+    real angle;
+    logic [15:0] cosine;
+    logic [15:0] sine;
+
+    twiddle_words[255] = EMPTY_WORD;
+    $readmemh("tests/cases/twiddle.memh", twiddle_words);
+    if (twiddle_words[255] === EMPTY_WORD) vector_error("tests/cases/twiddle.memh is short or missing");
+    for (int t = 0; t < 256; t++) begin
+      angle = 2.0 * 3.14159265358979323846 * t / 512.0;
+      cosine = 16'($rtoi($floor(32767.0 * $cos(angle) + 0.5)));
+      sine = 16'($rtoi($floor(32767.0 * $sin(angle) + 0.5)));
+      if (twiddle_words[t] !== {sine, cosine}) begin
+        vector_error($sformatf("twiddle entry %0d is %h, the rule gives %h", t, twiddle_words[t], {sine, cosine}));
+        break;
+      end
+    end
+  endtask
+
+  // Strobes rotate through single bytes because a TW_DATA write stores the whole word.
+  task automatic write_twiddle_table(input bit rotate_strobes);
+    logic [3:0] strobe;
+    load_twiddle_table();
+    write_register(ADDR_TW_ADDR, 32'h0);
+    for (int t = 0; t < 256; t++) begin
+      strobe = rotate_strobes ? 4'(1 << (t % 4)) : 4'hF;
+      write_strobe(ADDR_TW_DATA, twiddle_words[t], strobe);
+    end
+    expect_register(ADDR_TW_ADDR, 32'h0, "TW_ADDR after 256 twiddle writes");
+  endtask
+
+  // ESTIMATOR RESULTS
+  task automatic wait_estimator(input longint timeout, output logic [31:0] status);
+    longint start;
+    start = cycle;
+    forever begin
+      read_register(ADDR_STATUS, status);
+      if (!status[ST_BUSY] && (status[ST_DONE] || status[ST_ABORTED])) break;
+      if (cycle - start > timeout) begin
+        fail($sformatf("estimator not finished after %0d cycles (STATUS %h)", timeout, status));
+        break;
+      end
+      wait_clk(64);
+    end
+  endtask
+
+  task automatic check_estimator_results(input string where);
+    logic [31:0] value;
+    logic [31:0] status;
+
+    expect_register(ADDR_PEAK_BIN, est_words[0], {where, " PEAK_BIN"});
+    expect_register(ADDR_PEAK_VALUE, est_words[1], {where, " PEAK_VALUE"});
+    expect_register(ADDR_SEED, est_words[2], {where, " SEED"});
+    read_register(ADDR_STATUS, status);
+    value = {29'h0, status[ST_ABORTED], status[ST_NO_PEAK], status[ST_SEED_VALID]};
+    if (value !== (est_words[3] & 32'h7)) begin
+      fail($sformatf("%s: STATUS %h gives ABORTED,NO_PEAK,SEED_VALID %b, expected %b",
+                     where, status, value[2:0], est_words[3][2:0]));
+    end
+  endtask
+
+  task automatic check_spectrum(input string where);
+    logic [31:0] value;
+    int mismatches;
+
+    mismatches = 0;
+    write_register(ADDR_SP_ADDR, 32'h0);
+    for (int bin = 0; bin < 512; bin++) begin
+      read_register(ADDR_SP_DATA, value);
+      if (value !== spectrum_words[bin]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          $display("  %s spectrum bin %0d: expected %h got %h", where, bin, spectrum_words[bin], value);
+        end
+      end
+    end
+    if (mismatches > 0) fail($sformatf("%s: %0d of 512 spectrum bins differ", where, mismatches));
+    expect_register(ADDR_SP_ADDR, 32'h0, {where, " SP_ADDR after 512 reads"});
+  endtask
+
+  // CASE PLAYER
+
+  // Writes the segment's registers, then leaves 8 idle cycles, the margin an F_MANUAL
+  // load is given, before any input. The same margin covers a START, whose delay to the
+  // core the interface does not state.
+  task automatic apply_segment_registers(input string where);
+    logic [31:0] address;
+    logic [31:0] data;
+    bit f_written;
+
+    f_written = 1'b0;
+    for (int i = 0; i < register_pairs(); i++) begin
+      address = reg_words[2 * i];
+      data = reg_words[2 * i + 1];
+      if (address[31:12] != 0) vector_error($sformatf("%s: register address %h", where, address));
+      write_register(address[11:0], data);
+      if (address[11:0] == ADDR_F_MANUAL) f_written = 1'b1;
+    end
+    wait_clk(8);
+    if (f_written) expect_register(ADDR_F_CURRENT, f_manual_shadow, {where, " F_CURRENT after F_MANUAL"});
+  endtask
+
+  task automatic start_outputs(input int expected);
+    output_expected = expected;
+    output_index = 0;
+    output_seen = 0;
+    compare_outputs = expected != 0;
+  endtask
+
+  task automatic start_lock_windows(input int windows);
+    for (int i = 0; i < windows && lock_window_index + i < LOCK_MAX; i++) begin
+      lock_expect_known[lock_window_index + i] = 1'b1;
+      lock_expect_value[lock_window_index + i] = lock_words[i][0];
+    end
+  endtask
+
+  task automatic play_input(input int count);
+    if (count == 0) return;
+    play_index = 0;
+    play_count = count;
+    play_active = 1'b1;
+    wait (!play_active);
+  endtask
+
+  task automatic play_segment(input string name, input int segment);
+    string where;
+    int lock_base;
+    logic [31:0] status;
+    logic [31:0] spectra_before;
+    logic [31:0] spectra_after;
+    int run_spectra;
+
+    where = $sformatf("%s seg%0d", name, segment);
+    load_segment_meta(name, segment);
+    load_segment_data(name, segment);
+    read_register(ADDR_SPECTRA, spectra_before);
+    apply_segment_registers(where);
+    run_spectra = int'(est_cfg_shadow[3:0]) + 1;
+
+    start_outputs(int'(segment_meta[1]));
+    lock_base = lock_window_index;
+    start_lock_windows(int'(segment_meta[2]));
+    if (spectra_polling) begin
+      fork
+        poll_spectra(run_spectra);
+      join_none
+    end
+    seed_watch_on = name == "acquire";
+    if (seed_watch_on) begin
+      fork
+        watch_seed_load(where);
+      join_none
+    end
+    play_input(int'(segment_meta[0]));
+    wait_clk(12);
+
+    if (segment_meta[5][0]) begin
+      wait_estimator(64'd400000, status);
+      if (seed_watch_on && status[ST_SEED_LOADED]) wait (seed_load_seen);
+      seed_watch_on = 1'b0;
+      spectra_polling = 1'b0;
+      wait (helpers_running == 0);
+      if (segment_meta[5][1] && !status[ST_ABORTED]) fail($sformatf("%s: run not aborted (STATUS %h)", where, status));
+      if (!segment_meta[5][1] && (status[ST_ABORTED] || !status[ST_DONE])) begin
+        fail($sformatf("%s: run did not complete (STATUS %h)", where, status));
+      end
+      if (!segment_meta[5][1] && !ctrl_shadow[5]) begin
+        read_register(ADDR_SPECTRA, spectra_after);
+        if (spectra_after - spectra_before != run_spectra) begin
+          fail($sformatf("%s: SPECTRA went from %0d to %0d, expected %0d more", where, spectra_before,
+                         spectra_after, run_spectra));
+        end
+      end
+    end
+
+    // an abort inside the input is checked once the input is over
+    if (segment_meta[5][1] && !segment_meta[5][0]) begin
+      read_register(ADDR_STATUS, status);
+      if (!status[ST_ABORTED] || status[ST_BUSY]) fail($sformatf("%s: run not aborted (STATUS %h)", where, status));
+    end
+
+    if (segment_meta[1] != 0 && output_seen != int'(segment_meta[1])) begin
+      fail($sformatf("%s: %0d valid output groups, expected %0d", where, output_seen, segment_meta[1]));
+    end
+    if (segment_meta[2] != 0 && lock_window_index - lock_base != int'(segment_meta[2])) begin
+      fail($sformatf("%s: %0d lock windows completed, expected %0d", where, lock_window_index - lock_base,
+                     segment_meta[2]));
+    end
+    if (segment_meta[3] != 0) check_estimator_results(where);
+    if (segment_meta[4] != 0) check_spectrum(where);
+  endtask
+
+  // A case uses the estimator when any segment starts a run.
+  task automatic scan_case(input string name);
+    case_uses_estimator = 1'b0;
+    load_case_meta(name, segment_count);
+    for (int segment = 0; segment < segment_count; segment++) begin
+      load_segment_meta(name, segment);
+      for (int i = 0; i < register_pairs(); i++) begin
+        if (reg_words[2 * i][11:0] == ADDR_EST_CMD || (reg_words[2 * i][11:0] == ADDR_CTRL && reg_words[2 * i + 1][5])) begin
+          case_uses_estimator = 1'b1;
+        end
+      end
+      if (segment_meta[3] != 0 || segment_meta[4] != 0) case_uses_estimator = 1'b1;
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    scan_case(name);
+    if (case_uses_estimator) write_twiddle_table(name == "est_edges");
+    for (int segment = 0; segment < segment_count; segment++) begin
+      play_segment(name, segment);
+      case_segment_checks(name, segment);
+    end
+  endtask
+
+  // SEED LOAD
+  // Traffic goes on after the load, and each group can move F by at most
+  // 2048 * 2^24 >> K2, so F_CURRENT is held to SEED within that many steps since
+  // the last STATUS read that showed no load.
+
+  task automatic watch_seed_load(input string where);
+    logic [31:0] status;
+    logic [31:0] seed;
+    logic [31:0] frequency;
+    longint quiet_since;
+    longint read_start;
+    longint difference;
+    longint bound;
+
+    helpers_running++;
+    seed_load_seen = 1'b0;
+    quiet_since = cycle;
+    while (seed_watch_on) begin
+      read_start = cycle;
+      read_register(ADDR_STATUS, status);
+      if (status[ST_SEED_LOADED]) begin
+        read_register(ADDR_SEED, seed);
+        read_register(ADDR_F_CURRENT, frequency);
+        difference = longint'($signed(frequency - seed));
+        bound = ctrl_shadow[0] ? (cycle - quiet_since) * (longint'(2048) << 24 >> loop_gain_shadow[12:8]) : 0;
+        if (difference > bound || difference < -bound) begin
+          fail($sformatf("%s: F_CURRENT %h is %0d from SEED %h after the load, more than the loop can move it (%0d)",
+                         where, frequency, difference, seed, bound));
+        end
+        seed_load_seen = 1'b1;
+        break;
+      end
+      quiet_since = read_start;
+      wait_clk(4);
+    end
+    helpers_running--;
+  endtask
+
+  // Checks a few cases add to the common ones.
+  task automatic case_segment_checks(input string name, input int segment);
+    logic [31:0] status;
+
+    if (segment_meta[3] == 0 || !segment_meta[5][0]) return;
+    read_register(ADDR_STATUS, status);
+    if (name == "acquire" && status[ST_SEED_VALID]) begin
+      if (!status[ST_SEED_LOADED] || !seed_load_seen) begin
+        fail($sformatf("acquire seg%0d: seed not loaded (STATUS %h)", segment, status));
+      end
+    end
+    if (name == "seedlock" && status[ST_SEED_LOADED]) begin
+      fail($sformatf("seedlock seg%0d: seed loaded while locked and within a bin (STATUS %h)", segment, status));
+    end
+  endtask
+
+  // WORKLOAD
+  // SPECTRA is polled during the run; a change is placed midway between the last read of the old
+  // count and the first read of the new one, so a constant read latency cancels.
+  task automatic poll_spectra(input int spectra);
+    logic [31:0] value;
+    logic [31:0] last_value;
+    longint last_cycle;
+    helpers_running++;
+    read_register(ADDR_SPECTRA, last_value);
+    last_cycle = cycle;
+    spectra_changes_seen = 0;
+    while (spectra_polling && spectra_changes_seen < spectra) begin
+      read_register(ADDR_SPECTRA, value);
+      if (value != last_value) begin
+        if (value != last_value + 1) fail($sformatf("SPECTRA stepped from %0d to %0d", last_value, value));
+        if (spectra_changes_seen < 64) spectra_change_cycle[spectra_changes_seen] = (last_cycle + cycle) / 2;
+        spectra_changes_seen++;
+        last_value = value;
+      end
+      last_cycle = cycle;
+    end
+    helpers_running--;
+  endtask
+
+  task automatic run_workload();
+    real window_us;
+    real rate;
+    real spacing;
+    int runs;
+
+    scan_case("workload");
+    write_twiddle_table(1'b0);
+    output_groups = 0;
+    first_output_cycle = -1;
+    for (int segment = 0; segment < segment_count; segment++) begin
+      spectra_polling = segment == 0;
+      play_segment("workload", segment);
+    end
+    spectra_polling = 1'b0;
+    wait (helpers_running == 0);
+
+    if (output_groups == 0) begin
+      fail("workload: no output groups to measure the symbol rate");
+    end else begin
+      window_us = (last_output_time - first_output_time + period_ns) / 1000.0;
+      rate = LANES * output_groups / window_us;
+      $display("FIGURE symbol_rate_msps %0.2f", rate);
+    end
+
+    // The last spectrum of a run has its magnitude pass alone, so its interval is left out.
+    runs = spectra_changes_seen;
+    if (runs < 4) begin
+      fail($sformatf("workload: %0d spectra seen, too few to measure their spacing", runs));
+    end else begin
+      spacing = real'(spectra_change_cycle[runs - 2] - spectra_change_cycle[0]) / (runs - 2);
+      $display("FIGURE spectrum_cycles %0d", $rtoi($floor(spacing + 0.5)));
+      if (spacing < SPECTRUM_CYCLES - 4 || spacing > SPECTRUM_CYCLES + 4) begin
+        fail($sformatf("workload: spectra complete every %0.1f cycles, expected %0d", spacing, SPECTRUM_CYCLES));
+      end
+      for (int i = 1; i < runs - 1; i++) begin
+        if (spectra_change_cycle[i] - spectra_change_cycle[i - 1] > SPECTRUM_CYCLES + 24 ||
+            spectra_change_cycle[i] - spectra_change_cycle[i - 1] < SPECTRUM_CYCLES - 24) begin
+          fail($sformatf("workload: spectrum %0d completed %0d cycles after the one before", i + 1,
+                         spectra_change_cycle[i] - spectra_change_cycle[i - 1]));
+        end
+      end
+    end
+  endtask
+
+  // REGISTERS
+  task automatic check_reset_values(input string where);
+    expect_register(ADDR_ID, ID_VALUE, {where, " ID"});
+    expect_register(ADDR_CTRL, 32'h0, {where, " CTRL"});
+    expect_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET, {where, " LOOP_GAIN"});
+    expect_register(ADDR_RING, RING_RESET, {where, " RING"});
+    expect_register(ADDR_LOCK_CFG, LOCK_CFG_RESET, {where, " LOCK_CFG"});
+    expect_register(ADDR_EST_CFG, EST_CFG_RESET, {where, " EST_CFG"});
+    expect_register(ADDR_F_MANUAL, 32'h0, {where, " F_MANUAL"});
+    expect_register(ADDR_EST_CMD, 32'h0, {where, " EST_CMD"});
+    expect_register(ADDR_TW_ADDR, 32'h0, {where, " TW_ADDR"});
+    expect_register(ADDR_TW_DATA, 32'h0, {where, " TW_DATA"});
+    expect_register(ADDR_SP_ADDR, 32'h0, {where, " SP_ADDR"});
+  endtask
+
+  task automatic check_core_reset_values(input string where);
+    expect_register(ADDR_STATUS, 32'h0, {where, " STATUS"});
+    expect_register(ADDR_SPECTRA, 32'h0, {where, " SPECTRA"});
+    expect_register(ADDR_PEAK_BIN, 32'h0, {where, " PEAK_BIN"});
+    expect_register(ADDR_PEAK_VALUE, 32'h0, {where, " PEAK_VALUE"});
+    expect_register(ADDR_F_CURRENT, 32'h0, {where, " F_CURRENT"});
+    expect_register(ADDR_SEED, 32'h0, {where, " SEED"});
+  endtask
+
+  function automatic logic [31:0] strobe_mask(input logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  // Write and read started in the same axil_clk cycle: the read returns the old value
+  // unless the slave took the write at an earlier edge than the read.
+  task automatic same_cycle_access(input logic [11:0] address, input logic [31:0] old_value,
+                                   input logic [31:0] new_value, input int read_delay);
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response_code;
+    bit write_lost;
+    bit read_lost;
+    longint write_edge;
+
+    fork
+      axil_write_raw(address, new_value, 4'hF, write_response, write_lost);
+      begin
+        repeat (read_delay) axil_drive_point();
+        axil_read_raw(address, data, read_response_code, read_lost);
+      end
+    join
+    note_write(address, new_value, 4'hF);
+    write_edge = write_address_edge > write_data_edge ? write_address_edge : write_data_edge;
+    if (write_lost || read_lost || write_response !== OKAY || read_response_code !== OKAY) begin
+      fail($sformatf("write and read of %h together: responses %b and %b", address, write_response, read_response_code));
+    end else if (read_address_edge <= write_edge && data !== old_value) begin
+      fail($sformatf("read of %h taken at edge %0d, write at %0d: got %h, expected the old %h",
+                     address, read_address_edge, write_edge, data, old_value));
+    end else if (read_address_edge > write_edge && data !== new_value) begin
+      fail($sformatf("read of %h taken at edge %0d after the write at %0d: got %h, expected %h",
+                     address, read_address_edge, write_edge, data, new_value));
+    end
+    if (read_delay == 0 && read_address_edge != write_edge) begin
+      $display("  note: write and read of %h issued together were taken at edges %0d and %0d",
+               address, write_edge, read_address_edge);
+    end
+  endtask
+
+  task automatic run_regs();
+    logic [11:0] rw_address [0:7];
+    logic [31:0] rw_mask [0:7];
+    logic [31:0] rw_reset [0:7];
+    logic [11:0] ro_address [0:7];
+    logic [11:0] unmapped [0:9];
+    logic [31:0] data;
+    logic [31:0] previous [0:7];
+    logic [31:0] expected;
+    logic [31:0] f_value;
+    logic [3:0] strobes [0:5];
+
+    rw_address = '{ADDR_CTRL, ADDR_LOOP_GAIN, ADDR_RING, ADDR_LOCK_CFG, ADDR_EST_CFG, ADDR_F_MANUAL,
+                   ADDR_TW_ADDR, ADDR_SP_ADDR};
+    rw_mask = '{32'h37, 32'h1F1F, 32'hF_FFFF, 32'hFFF, 32'hFFFF_FF0F, 32'hFFFF_FFFF, 32'hFF, 32'h1FF};
+    rw_reset = '{32'h0, LOOP_GAIN_RESET, RING_RESET, LOCK_CFG_RESET, EST_CFG_RESET, 32'h0, 32'h0, 32'h0};
+    ro_address = '{ADDR_ID, ADDR_STATUS, ADDR_SPECTRA, ADDR_PEAK_BIN, ADDR_PEAK_VALUE, ADDR_F_CURRENT,
+                   ADDR_SEED, ADDR_SP_DATA};
+    unmapped = '{12'h038, 12'h03C, 12'h050, 12'h054, 12'h0FC, 12'h100, 12'h418, 12'h804, 12'h840, 12'hFFC};
+    strobes = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0101, 4'b1010};
+
+    // core held in reset, registers out of reset
+    assert_core_reset();
+    assert_axil_reset();
+    wait_clk(10);
+    release_axil_reset();
+    wait_clk(8);
+    expect_register(ADDR_STATUS, 32'h100, "STATUS in core reset");
+    check_reset_values("reset");
+    write_register(ADDR_LOOP_GAIN, 32'h0000_0A05);
+    expect_register(ADDR_LOOP_GAIN, 32'h0000_0A05, "LOOP_GAIN written in core reset");
+    write_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET);
+    release_core_reset();
+    wait_clk(16);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after core reset");
+    check_core_reset_values("after core reset");
+
+    // unused addresses ignore bits 1:0
+    expect_register(12'h001, ID_VALUE, "ID at 0x001");
+    expect_register(12'h002, ID_VALUE, "ID at 0x002");
+    expect_register(12'h003, ID_VALUE, "ID at 0x003");
+    write_register(12'h006, 32'h0000_0011);
+    expect_register(ADDR_CTRL, 32'h0000_0011, "CTRL written at 0x006");
+    write_register(ADDR_CTRL, 32'h0);
+
+    // read-write fields
+    for (int r = 0; r < 8; r++) begin
+      write_register(rw_address[r], 32'hFFFF_FFFF);
+      expect_register(rw_address[r], rw_mask[r], "all ones");
+      write_register(rw_address[r], 32'h0);
+      expect_register(rw_address[r], 32'h0, "all zeros");
+      write_register(rw_address[r], 32'hA5C3_5A3C);
+      expect_register(rw_address[r], 32'hA5C3_5A3C & rw_mask[r], "pattern");
+    end
+
+    // byte strobes
+    for (int r = 0; r < 8; r++) begin
+      for (int s = 0; s < 6; s++) begin
+        write_register(rw_address[r], 32'h1234_5678);
+        write_strobe(rw_address[r], 32'hEDCB_A987, strobes[s]);
+        expected = ((32'h1234_5678 & ~strobe_mask(strobes[s])) | (32'hEDCB_A987 & strobe_mask(strobes[s]))) & rw_mask[r];
+        expect_register(rw_address[r], expected, $sformatf("strobe %b", strobes[s]));
+      end
+      write_register(rw_address[r], 32'h1234_5678);
+      write_strobe(rw_address[r], 32'hFFFF_FFFF, 4'b0000);
+      expect_register(rw_address[r], 32'h1234_5678 & rw_mask[r], "no strobe");
+    end
+
+    // F_MANUAL loads F; a partial strobe still loads, no strobe does not
+    write_register(ADDR_F_MANUAL, 32'h1357_9BDF);
+    poll_register(ADDR_F_CURRENT, 32'hFFFF_FFFF, 32'h1357_9BDF, 4, "F_CURRENT after F_MANUAL");
+    write_strobe(ADDR_F_MANUAL, 32'h1357_00DF, 4'b1001);
+    poll_register(ADDR_F_CURRENT, 32'hFFFF_FFFF, 32'h1357_9BDF, 4, "F_CURRENT after a two-byte F_MANUAL write");
+    write_strobe(ADDR_F_MANUAL, 32'h13AA_9BDF, 4'b0100);
+    poll_register(ADDR_F_CURRENT, 32'hFFFF_FFFF, 32'h13AA_9BDF, 4, "F_CURRENT after a one-byte F_MANUAL write");
+    write_strobe(ADDR_F_MANUAL, 32'h0BAD_F00D, 4'b0000);
+    wait_clk(16);
+    expect_register(ADDR_F_CURRENT, 32'h13AA_9BDF, "F_CURRENT after an F_MANUAL write without strobes");
+    expect_register(ADDR_F_MANUAL, 32'h13AA_9BDF, "F_MANUAL after a write without strobes");
+    write_register(ADDR_F_MANUAL, 32'h2222_0001);
+    write_register(ADDR_F_MANUAL, 32'h3333_0002);
+    poll_register(ADDR_F_CURRENT, 32'hFFFF_FFFF, 32'h3333_0002, 4, "F_CURRENT after two F_MANUAL writes");
+
+    // read-only and write-only registers
+    write_register(ADDR_TW_ADDR, 32'h0);
+    write_register(ADDR_SP_ADDR, 32'h0);
+    for (int r = 0; r < 7; r++) read_register(ro_address[r], previous[r]);
+    for (int r = 0; r < 7; r++) write_register(ro_address[r], ~previous[r]);
+    write_register(ADDR_SP_DATA, 32'h0000_0155);
+    for (int r = 0; r < 7; r++) expect_register(ro_address[r], previous[r], "read-only register after a write");
+    expect_register(ADDR_SP_ADDR, 32'h0, "SP_ADDR after a write to SP_DATA");
+    expect_register(ADDR_EST_CMD, 32'h0, "EST_CMD reads 0");
+    expect_register(ADDR_TW_DATA, 32'h0, "TW_DATA reads 0");
+    expect_register(ADDR_TW_ADDR, 32'h0, "TW_ADDR after a read of TW_DATA");
+    expect_register(ADDR_F_CURRENT, 32'h3333_0002, "F_CURRENT after writes to read-only registers");
+
+    // unmapped addresses
+    for (int r = 0; r < 8; r++) read_register(rw_address[r], previous[r]);
+    for (int u = 0; u < 10; u++) begin
+      read_response(unmapped[u], data, DECERR);
+      if (data !== 32'h0) fail($sformatf("read of unmapped %h returned %h", unmapped[u], data));
+      write_strobe(unmapped[u], 32'h5A5A_5A5A, 4'hF, DECERR);
+    end
+    for (int r = 0; r < 8; r++) expect_register(rw_address[r], previous[r], "after writes to unmapped addresses");
+    expect_register(ADDR_F_CURRENT, 32'h3333_0002, "F_CURRENT after writes to unmapped addresses");
+
+    // write and read meeting on one address
+    same_cycle_access(ADDR_LOCK_CFG, previous[3], 32'h0000_0B40, 0);
+    same_cycle_access(ADDR_F_MANUAL, 32'h3333_0002, 32'h4444_0003, 0);
+    same_cycle_access(ADDR_CTRL, previous[0], 32'h0000_0004, 0);
+    same_cycle_access(ADDR_RING, previous[2], 32'h0000_9000, 1);
+    same_cycle_access(ADDR_SP_ADDR, previous[7], 32'h0000_0123, 0);
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_LOCK_CFG, LOCK_CFG_RESET);
+    write_register(ADDR_RING, RING_RESET);
+
+    // responses held back by the master
+    stall_responses = 1'b1;
+    for (int r = 0; r < 8; r++) begin
+      write_register(rw_address[r], 32'h0F0F_0F0F ^ r);
+      expect_register(rw_address[r], (32'h0F0F_0F0F ^ r) & rw_mask[r], "with stalled responses");
+      write_register(rw_address[r], rw_reset[r]);
+    end
+    for (int u = 0; u < 4; u++) begin
+      read_response(unmapped[u], data, DECERR);
+      write_strobe(unmapped[u], 32'h1, 4'hF, DECERR);
+    end
+    check_reset_values("restored with stalled responses");
+    stall_responses = 1'b0;
+
+    // core reset under traffic: valid low in reset, third edge after release takes the first group
+    write_register(ADDR_F_MANUAL, 32'h4444_0003);
+    random_traffic = 1'b1;
+    wait_clk(40);
+    for (int r = 0; r < 3; r++) begin
+      assert_core_reset();
+      wait_clk(5 + r);
+      expect_register(ADDR_STATUS, 32'h100, "STATUS in core reset under traffic");
+      release_core_reset();
+      wait_clk(30 + 3 * r);
+    end
+    random_traffic = 1'b0;
+    wait_clk(10);
+    expect_register(ADDR_F_CURRENT, 32'h0, "F_CURRENT after core reset");
+    expect_register(ADDR_F_MANUAL, 32'h4444_0003, "F_MANUAL kept through core reset");
+  endtask
+
+  // RESETS
+  // Core reset with a START waiting for traffic and a window read on its way to the core.
+  task automatic core_reset_with_pending(input logic [31:0] f_during_reset);
+    logic [31:0] data;
+    logic [31:0] sp_address;
+    logic [1:0] response;
+    bit lost;
+
+    write_register(ADDR_SP_ADDR, 32'h0000_0010);
+    write_register(ADDR_F_MANUAL, 32'h0ABC_DEF0);
+    write_register(ADDR_EST_CMD, 32'h1);
+    fork
+      axil_read_raw(ADDR_SP_DATA, data, response, lost);
+      begin
+        wait (read_accepted);
+        core_reset_level = 1'b0;
+        core_reset_at = cycle + 1;
+      end
+    join
+    if (lost || response !== SLVERR || data !== 32'h0) begin
+      fail($sformatf("SP_DATA read pending at core reset: response %b data %h lost %b, expected SLVERR and 0",
+                     response, data, lost));
+    end
+    if (rst_n !== 1'b0) fail("core reset did not assert behind the pending read");
+
+    // inside core reset
+    random_traffic = 1'b1;
+    expect_register(ADDR_STATUS, 32'h100, "STATUS in core reset");
+    expect_register(ADDR_SP_ADDR, 32'h10, "SP_ADDR after the read dropped by core reset");
+    read_response(ADDR_SP_DATA, data, SLVERR);
+    if (data !== 32'h0) fail($sformatf("SP_DATA in core reset read %h", data));
+    write_register(ADDR_TW_ADDR, 32'h0000_0020);
+    write_strobe(ADDR_TW_DATA, 32'h7FFF_0000, 4'hF, SLVERR);
+    expect_register(ADDR_TW_ADDR, 32'h20, "TW_ADDR after TW_DATA in core reset");
+    expect_register(ADDR_SP_ADDR, 32'h10, "SP_ADDR after SP_DATA in core reset");
+    write_register(ADDR_EST_CMD, 32'h1);
+    write_register(ADDR_F_MANUAL, f_during_reset);
+    expect_register(ADDR_F_MANUAL, f_during_reset, "F_MANUAL written in core reset");
+    write_register(ADDR_LOCK_CFG, lock_cfg_shadow);
+    wait_clk(20);
+    random_traffic = 1'b0;
+    wait_clk(4);
+
+    // release with a window read in the first axil_clk cycle
+    core_reset_level = 1'b1;
+    core_reset_at = cycle;
+    axil_read_raw(ADDR_SP_DATA, data, response, lost);
+    if (lost || (response !== SLVERR && response !== OKAY)) begin
+      fail($sformatf("SP_DATA read at core release: response %b lost %b", response, lost));
+    end
+    read_register(ADDR_SP_ADDR, sp_address);
+    if (response === SLVERR && (sp_address !== 32'h10 || data !== 32'h0)) begin
+      fail($sformatf("SP_DATA read at core release answered SLVERR but SP_ADDR is %h, data %h", sp_address, data));
+    end
+    if (response === OKAY && sp_address !== 32'h11) begin
+      fail($sformatf("SP_DATA read at core release answered OKAY but SP_ADDR is %h", sp_address));
+    end
+    read_register(ADDR_SP_DATA, data);
+    expect_register(ADDR_SP_ADDR, sp_address + 1, "SP_ADDR after a read once the core is running");
+    wait_clk(8);
+    check_core_reset_values("after core reset alone");
+    expect_register(ADDR_F_MANUAL, f_during_reset, "F_MANUAL after core reset alone");
+    expect_register(ADDR_TW_ADDR, 32'h20, "TW_ADDR after core reset alone");
+  endtask
+
+  // Register reset taken right after a request, released with a request in the first cycle.
+  // The caller names the pending request: 0 a window read, 1 a START.
+  task automatic axil_reset_with_pending(input int pending, input logic [11:0] first_address,
+                                         input logic [31:0] first_data);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    longint release_edge;
+
+    fork
+      begin
+        if (pending == 0) axil_read_raw(ADDR_SP_DATA, data, response, lost);
+        else axil_write_raw(ADDR_EST_CMD, 32'h1, 4'hF, response, lost);
+      end
+      begin
+        if (pending == 0) wait (read_accepted);
+        else wait (write_accepted);
+        axil_reset_level = 1'b0;
+        axil_reset_at = cycle + 1;
+      end
+    join
+    if (!lost) fail($sformatf("request pending at register reset answered %b", response));
+    if (axil_rst_n !== 1'b0) fail("register reset did not assert behind the pending request");
+    wait_clk(12);
+
+    // release with an access in the first cycle, taken at the third edge
+    axil_reset_level = 1'b1;
+    axil_reset_at = cycle;
+    if (first_address == ADDR_CTRL) begin
+      axil_read_raw(first_address, data, response, lost);
+      release_edge = read_address_edge;
+      if (!lost && response === OKAY && data !== 32'h0) fail($sformatf("CTRL read after register reset gave %h", data));
+    end else begin
+      axil_write_raw(first_address, first_data, 4'hF, response, lost);
+      release_edge = write_address_edge > write_data_edge ? write_address_edge : write_data_edge;
+      if (!lost && response === OKAY) note_write(first_address, first_data, 4'hF);
+    end
+    if (lost || response !== OKAY) fail($sformatf("first access after register reset: response %b lost %b", response, lost));
+    if (release_edge != axil_release_axil_cycle + 3) begin
+      fail($sformatf("first access after register reset taken at axil_clk edge %0d, expected %0d",
+                     release_edge - axil_release_axil_cycle, 3));
+    end
+  endtask
+
+  // No estimator run may begin while traffic flows.
+  task automatic expect_estimator_idle(input int checks, input string where);
+    logic [31:0] status;
+    for (int i = 0; i < checks; i++) begin
+      read_register(ADDR_STATUS, status);
+      if (status[ST_BUSY]) begin
+        fail($sformatf("%s: estimator busy with no START (STATUS %h)", where, status));
+        return;
+      end
+      wait_clk(100);
+    end
+  endtask
+
+  // Sets up one case segment to be replayed from its start; replay_go starts the input.
+  task automatic replay_prepare(input string name, input bit write_all);
+    logic [31:0] address;
+    load_segment_meta(name, 0);
+    load_segment_data(name, 0);
+    for (int i = 0; i < register_pairs(); i++) begin
+      address = reg_words[2 * i];
+      if (write_all || address[11:0] == ADDR_F_MANUAL) write_register(address[11:0], reg_words[2 * i + 1]);
+    end
+    wait_clk(8);
+    expect_register(ADDR_F_CURRENT, f_manual_shadow, {name, " F_CURRENT before replay"});
+    start_outputs(int'(segment_meta[1]));
+    for (int i = 0; i < LOCK_MAX; i++) lock_expect_known[i] = 1'b0;
+    start_lock_windows(int'(segment_meta[2]));
+  endtask
+
+  task automatic replay_go();
+    play_index = 0;
+    play_count = int'(segment_meta[0]);
+    play_active = 1'b1;
+  endtask
+
+  function automatic int valid_inputs(input int count);
+    int groups;
+    groups = 0;
+    for (int i = 0; i < count; i++) groups += int'(input_words[i][80]);
+    return groups;
+  endfunction
+
+  task automatic run_resets();
+    logic [31:0] status;
+    logic [31:0] f_before;
+    logic [31:0] f_after;
+    logic [31:0] spectra;
+    int stop_input;
+
+    write_twiddle_table(1'b0);
+
+    // first pass, a run of one spectrum, then a gap
+    replay_prepare("qpsk", 1'b1);
+    write_register(ADDR_EST_CFG, EST_CFG_RESET);
+    replay_go();
+    wait (play_index >= 200);
+    write_register(ADDR_EST_CMD, 32'h1);
+    stop_input = play_count * 3 / 4;
+    wait (play_index >= stop_input || !play_active);
+    play_active = 1'b0;
+    wait_clk(12);
+    if (output_index != valid_inputs(play_index)) begin
+      fail($sformatf("first pass: %0d of %0d groups checked", output_index, valid_inputs(play_index)));
+    end
+    wait_estimator(64'd20000, status);
+    expect_register(ADDR_SPECTRA, 32'h1, "SPECTRA after the first run");
+
+    // core reset alone
+    core_reset_with_pending(32'h0765_4321);
+
+    // second pass from the start with the core's configuration kept through reset
+    replay_prepare("qpsk", 1'b0);
+    replay_go();
+    expect_estimator_idle(8, "after core reset");
+    wait (play_index >= 1200);
+    write_strobe(ADDR_EST_CMD, 32'h1, 4'b1000);
+    poll_register(ADDR_STATUS, 32'h1 << ST_BUSY, 32'h1 << ST_BUSY, 8, "run started by START with one strobe");
+    wait_estimator(64'd20000, status);
+    expect_register(ADDR_SPECTRA, 32'h1, "SPECTRA after the second run");
+
+    // register reset alone with a window read pending; tracking must not notice until release
+    compare_stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    fork
+      axil_reset_with_pending(0, ADDR_CTRL, 32'h0);
+      begin
+        wait (axil_rst_n === 1'b0);
+        wait (axil_rst_n === 1'b1);
+        compare_stop_edge = cycle;
+        lock_checks = 1'b0;
+      end
+    join
+    if (play_active == 1'b0) fail("qpsk input ended before the register reset; the pass is too short");
+    check_reset_values("after register reset");
+    expect_register(ADDR_SPECTRA, 32'h1, "SPECTRA kept through register reset");
+    wait_clk(40);
+    read_register(ADDR_F_CURRENT, f_before);
+    if (f_before == 32'h0) fail("F_CURRENT is 0 after register reset alone");
+    expect_estimator_idle(6, "after register reset");
+    expect_register(ADDR_F_CURRENT, f_before, "F_CURRENT with LOOP_EN back at 0");
+    wait (!play_active);
+    random_traffic = 1'b1;
+
+    // register reset alone with a START just taken
+    fork
+      axil_reset_with_pending(1, ADDR_RING, 32'h0000_8000);
+    join
+    expect_register(ADDR_RING, 32'h0000_8000, "RING written in the first cycle after register reset");
+    expect_estimator_idle(8, "after a START cut by register reset");
+    expect_register(ADDR_SPECTRA, 32'h1, "SPECTRA after a START cut by register reset");
+    read_register(ADDR_F_CURRENT, f_after);
+    if (f_after !== f_before) fail($sformatf("F_CURRENT moved from %h to %h across register reset", f_before, f_after));
+    random_traffic = 1'b0;
+    wait_clk(12);
+  endtask
+
+  // WINDOW ACCESSES
+  // While two STATUS reads around it both show a busy estimator, a window access must fail.
+
+  task automatic probe_window_while_busy();
+    logic [31:0] before_status;
+    logic [31:0] after_status;
+    logic [31:0] data;
+    logic [31:0] address_before;
+    logic [31:0] address_after;
+    logic [1:0] response;
+    bit lost;
+    bit use_twiddle;
+
+    helpers_running++;
+    use_twiddle = 1'b0;
+    while (window_probe_on) begin
+      read_register(ADDR_STATUS, before_status);
+      read_register(use_twiddle ? ADDR_TW_ADDR : ADDR_SP_ADDR, address_before);
+      if (use_twiddle) axil_write_raw(ADDR_TW_DATA, 32'h5555_AAAA, 4'hF, response, lost);
+      else axil_read_raw(ADDR_SP_DATA, data, response, lost);
+      read_register(use_twiddle ? ADDR_TW_ADDR : ADDR_SP_ADDR, address_after);
+      wait_clk(16);
+      read_register(ADDR_STATUS, after_status);
+      if (lost) fail("window access lost");
+      else if (response === SLVERR) begin
+        if (address_after !== address_before) fail("window access answered SLVERR but moved its address");
+        if (!use_twiddle && data !== 32'h0) fail($sformatf("SP_DATA answered SLVERR with data %h", data));
+      end else if (response === OKAY) begin
+        if (address_after !== ((address_before + 1) & (use_twiddle ? 32'hFF : 32'h1FF))) begin
+          fail($sformatf("%s answered OKAY but its address went from %h to %h (STATUS before %h)",
+                         use_twiddle ? "TW_DATA write" : "SP_DATA read", address_before, address_after, before_status));
+        end
+        if (use_twiddle) window_probe_done++;
+      end else begin
+        fail($sformatf("window access answered %b", response));
+      end
+      if (before_status[ST_BUSY] && after_status[ST_BUSY]) begin
+        window_probe_busy++;
+        if (response !== SLVERR) fail($sformatf("window access while the estimator is busy answered %b", response));
+      end
+      use_twiddle = !use_twiddle;
+    end
+    helpers_running--;
+  endtask
+
+  task automatic run_window();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] write_response;
+    logic [1:0] read_response_code;
+    bit write_lost;
+    bit read_lost;
+    logic [31:0] spectra;
+    int run_spectra;
+
+    write_twiddle_table(1'b1);
+
+    // idle accesses and wrap-around
+    write_register(ADDR_TW_ADDR, 32'hFF);
+    write_register(ADDR_TW_DATA, twiddle_words[255]);
+    expect_register(ADDR_TW_ADDR, 32'h0, "TW_ADDR wraps after entry 255");
+    write_strobe(ADDR_TW_DATA, 32'h1234_5678, 4'b0000);
+    expect_register(ADDR_TW_ADDR, 32'h0, "TW_ADDR after a TW_DATA write without strobes");
+    write_register(ADDR_SP_ADDR, 32'h1FF);
+    read_register(ADDR_SP_DATA, data);
+    expect_register(ADDR_SP_ADDR, 32'h0, "SP_ADDR wraps after bin 511");
+    write_register(ADDR_SP_ADDR, 32'h5);
+    read_register(ADDR_SP_DATA, data);
+    read_register(ADDR_SP_DATA, data);
+    expect_register(ADDR_SP_ADDR, 32'h7, "SP_ADDR after two reads");
+
+    // manual F write after a long idle stretch
+    wait_clk(300);
+    write_register(ADDR_F_MANUAL, 32'h0123_4567);
+    poll_register(ADDR_F_CURRENT, 32'hFFFF_FFFF, 32'h0123_4567, 4, "F_CURRENT after F_MANUAL while idle");
+
+    // START from idle: the estimator is busy from the START, waiting for its first valid group,
+    // so a window access meanwhile answers SLVERR and leaves SP_ADDR alone
+    scan_case("acquire");
+    load_segment_meta("acquire", 0);
+    load_segment_data("acquire", 0);
+    read_register(ADDR_SPECTRA, spectra);
+    apply_segment_registers("window acquire seg0");
+    run_spectra = int'(est_cfg_shadow[3:0]) + 1;
+    wait_clk(400);
+    expect_register(ADDR_STATUS, 32'h1 << ST_BUSY, "STATUS with a START waiting for traffic");
+    read_response(ADDR_SP_DATA, data, SLVERR);
+    expect_register(ADDR_SP_ADDR, 32'h7, "SP_ADDR after a refused read");
+
+    // run with window accesses, configuration writes and a second START
+    start_outputs(0);
+    play_index = 0;
+    play_count = int'(segment_meta[0]);
+    play_active = 1'b1;
+    poll_register(ADDR_STATUS, 32'h1 << ST_BUSY, 32'h1 << ST_BUSY, 8, "run started from idle");
+    window_probe_on = 1'b1;
+    seed_watch_on = 1'b1;
+    fork
+      probe_window_while_busy();
+      watch_seed_load("window acquire seg0");
+    join_none
+    wait (play_index >= 1000 || !play_active);
+    write_register(ADDR_EST_CMD, 32'h1);
+    write_register(ADDR_EST_CFG, (est_cfg_shadow & 32'hFFFF_0000) | 32'h0000_FF0F);
+    write_register(ADDR_CTRL, ctrl_shadow & ~32'h10);
+    wait (!play_active);
+    wait_clk(12);
+    wait_estimator(64'd200000, status);
+    window_probe_on = 1'b0;
+    if (status[ST_SEED_LOADED]) wait (seed_load_seen);
+    seed_watch_on = 1'b0;
+    wait (helpers_running == 0);
+    if (window_probe_busy < 4) fail($sformatf("only %0d window accesses fell inside the busy run", window_probe_busy));
+    check_estimator_results("window acquire seg0");
+    if (status[ST_SEED_VALID] && (!status[ST_SEED_LOADED] || !seed_load_seen)) begin
+      fail("seed not loaded although the run started with AUTO_SEED set");
+    end
+    read_register(ADDR_SPECTRA, data);
+    if (data - spectra != run_spectra) begin
+      fail($sformatf("window: SPECTRA went from %0d to %0d, expected %0d more", spectra, data, run_spectra));
+    end
+    if (window_probe_done > 0) write_twiddle_table(1'b0);
+    if (segment_meta[4] != 0) check_spectrum("window acquire seg0");
+
+    // START and window read together under traffic: the read is served first
+    write_register(ADDR_EST_CFG, EST_CFG_RESET);
+    random_traffic = 1'b1;
+    wait_clk(20);
+    write_register(ADDR_SP_ADDR, 32'h40);
+    fork
+      axil_write_raw(ADDR_EST_CMD, 32'h1, 4'hF, write_response, write_lost);
+      axil_read_raw(ADDR_SP_DATA, data, read_response_code, read_lost);
+    join
+    if (write_lost || read_lost || write_response !== OKAY) fail("START beside a window read failed");
+    if (read_address_edge <= (write_address_edge > write_data_edge ? write_address_edge : write_data_edge)) begin
+      if (read_response_code !== OKAY) fail($sformatf("window read taken with START answered %b, expected OKAY", read_response_code));
+      expect_register(ADDR_SP_ADDR, 32'h41, "SP_ADDR after the read taken with START");
+    end else begin
+      $display("  note: START taken at edge %0d before the read at %0d", write_address_edge, read_address_edge);
+    end
+    poll_register(ADDR_STATUS, 32'h1 << ST_BUSY, 32'h1 << ST_BUSY, 8, "run started after the window read");
+    read_response(ADDR_SP_DATA, data, SLVERR);
+    random_traffic = 1'b0;
+    wait_estimator(64'd20000, status);
+    if (!status[ST_ABORTED]) fail($sformatf("run left without traffic did not abort (STATUS %h)", status));
+
+    // manual F write between passes
+    wait_clk(200);
+    write_register(ADDR_F_MANUAL, 32'hFEDC_BA98);
+    poll_register(ADDR_F_CURRENT, 32'hFFFF_FFFF, 32'hFEDC_BA98, 4, "F_CURRENT after F_MANUAL between passes");
+  endtask
+
+  // IDLE
+  task automatic run_idle();
+    logic [31:0] status;
+    logic [31:0] spectra;
+    realtime idle_from;
+    realtime idle_to;
+
+    idle_noise = 1'b0;
+    write_twiddle_table(1'b0);
+    replay_prepare("qpsk", 1'b1);
+    write_register(ADDR_EST_CFG, EST_CFG_RESET);
+    write_register(ADDR_EST_CMD, 32'h1);
+    wait_clk(8);
+    replay_go();
+    wait (!play_active);
+    wait_clk(12);
+    if (output_index != output_expected) fail($sformatf("idle: %0d of %0d groups checked", output_index, output_expected));
+    wait_estimator(64'd20000, status);
+    if (!status[ST_DONE]) fail($sformatf("idle: run did not complete (STATUS %h)", status));
+    read_register(ADDR_SPECTRA, spectra);
+
+    wait_clk(16);
+    idle_from = $realtime;
+    wait_clk(6000);
+    idle_to = $realtime;
+    $display("FIGURE idle_from_ns %0d", $rtoi(idle_from));
+    $display("FIGURE idle_to_ns %0d", $rtoi(idle_to));
+
+    expect_register(ADDR_STATUS, status, "STATUS after the idle stretch");
+    expect_register(ADDR_SPECTRA, spectra, "SPECTRA after the idle stretch");
+  endtask
+
+  // MAIN
+  initial begin
+    error_count = 0;
+    checks_on = 1'b0;
+    watchdog_cycles = 64'd2_000_000;
+    random_state = 64'h9E37_79B9_7F4A_7C15;
+    play_active = 1'b0;
+    play_index = 0;
+    play_count = 0;
+    random_traffic = 1'b0;
+    idle_noise = 1'b1;
+    reset_high_edges = 0;
+    groups_taken = 0;
+    for (int i = 0; i < 16; i++) taken_ring[i] = 1'b0;
+    core_reset_at = -1;
+    axil_reset_at = -1;
+    core_reset_level = 1'b0;
+    axil_reset_level = 1'b0;
+    axil_release_axil_cycle = 0;
+    last_output = '0;
+    compare_outputs = 1'b0;
+    compare_stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    output_expected = 0;
+    output_index = 0;
+    output_seen = 0;
+    output_groups = 0;
+    first_output_cycle = -1;
+    first_output_time = 0.0;
+    last_output_time = 0.0;
+    lock_checks = 1'b1;
+    lock_seen_high = 1'b0;
+    for (int i = 0; i < LOCK_MAX; i++) begin
+      lock_expect_known[i] = 1'b0;
+      lock_expect_value[i] = 1'b0;
+    end
+    clear_lock_state();
+    clear_shadows();
+    address_accepts = 0;
+    data_accepts = 0;
+    write_responses = 0;
+    read_accepts = 0;
+    read_responses = 0;
+    b_waiting = 1'b0;
+    b_held = 2'b00;
+    r_waiting = 1'b0;
+    r_held = '0;
+    read_address_taken = '0;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    stall_responses = 1'b0;
+    write_accepted = 1'b0;
+    read_accepted = 1'b0;
+    write_address_edge = 0;
+    write_data_edge = 0;
+    read_address_edge = 0;
+    spectra_polling = 1'b0;
+    spectra_changes_seen = 0;
+    window_probe_on = 1'b0;
+    seed_watch_on = 1'b0;
+    seed_load_seen = 1'b0;
+    helpers_running = 0;
+    window_probe_busy = 0;
+    window_probe_done = 0;
+
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "workload": watchdog_cycles = 250_000;
+      "est_edges": watchdog_cycles = 600_000;
+      "regs": watchdog_cycles = 100_000;
+      default: watchdog_cycles = 200_000;
+    endcase
+    if (period_ns < 1.0 || period_ns > 1000.0) begin
+      $display("BENCH FAIL test=%s: period_ns %f is out of range", test_name, period_ns);
+      $finish;
+    end
+
+    // Resets fall after time 0 so that every simulator sees the edge, and outputs
+    // are judged only once a few clock edges in reset have cleared any start state.
+    #1;
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    wait_clk(4);
+    checks_on = 1'b1;
+    reset_both();
+
+    case (test_name)
+      "workload": run_workload();
+      "qpsk", "oqpsk", "gaps", "lowsnr", "est_edges", "seedlock": run_case(test_name);
+      "acquire": begin
+        run_case("acquire");
+        if (!lock_seen_high) fail("acquire: lock flag never rose");
+      end
+      "regs": run_regs();
+      "resets": run_resets();
+      "window": run_window();
+      "idle": run_idle();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_clk(20);
+    if (error_count == 0) begin
+      $display("test=%s: %0d cycles, %0d groups in, %0d groups out", test_name, cycle, groups_taken, output_groups);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s: %0d errors", test_name, error_count);
+    end
+    $finish;
+  end
+
+endmodule
