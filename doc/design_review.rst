@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each worked concrete cases
-through it and reported faults with a failing case. Every fix below is now in
-the plan (plan.rst and interface.rst). The last column names the testbench run
+through it and reported faults with a failing case. Row R12 was found later,
+by sweeps of the reference model. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
 (``tb/siaya_cr_tb.sv``, selected by ``+test=NAME``) or the flow step that covers
 the row.
 
@@ -112,3 +112,15 @@ the row.
      - ``u_accum`` and the peak register are addressed by bin = bitrev9(L). On
        equal values the smaller bin is kept.
      - ``test=est_edges``: tone in bin 1 and two equal peaks
+   * - R12
+     - In 16APSK the loop settles at about ±28° from true lock when it starts
+       more than 15° away (41% of starts at 16 dB reached true lock in a model
+       sweep of 400 runs). The lock metric Scoh/Spow reads −52/256 to
+       −80/256 there, so the lock flag stays low.
+     - high
+     - While the lock flag is low, the 16APSK detector gives e = 0 on the
+       outer ring and sat_10(8·e) on the inner ring, which has only the 90°
+       ambiguity. Once the flag is high, e is as before for every symbol. The
+       flag is read in the cycle the symbol is in R4.
+     - ``test=gaps`` and ``test=workload`` (16APSK acquisition-mode windows),
+       and the model's own test from a noise-free start at 28°

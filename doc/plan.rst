@@ -195,6 +195,15 @@ Then f = (wc·b − ws·a) >>> 6, and e = −f when exactly one of yI and yQ is
 negative, else e = f. This is Im(y·conj(d)) for a unit-magnitude decision d,
 scaled by 45/64, and positive when y leads d.
 
+In 16APSK the detector reads the lock flag L as it stands in the cycle the
+symbol is in R4. While L = 0, a symbol with r2 > ``RING_TH`` gives e = 0, and a
+symbol with r2 ≤ ``RING_TH`` gives e = sat_10(8·e), with e as defined above.
+While L = 1, e is as defined above for every symbol. QPSK and OQPSK ignore L.
+e stays s10, so E1, E2 and the loop are unchanged. The 12-point outer ring has
+a 30° symmetry and, with equal weights, holds the loop at false points near
+±28°; the inner ring alone has only the 90° ambiguity, and the lock flag
+(inner-ring fourth-power coherence) tells true lock from the false points.
+
 Loop
 ~~~~
 
@@ -236,8 +245,8 @@ Lane 0's corrected symbol counts when v4 is set and, in 16APSK, r2 ≤ ``RING_TH
 
 Over a window of 2^``LOCK_WIN`` counted symbols the sums Scoh and Spow are
 formed. At the end of each window, lock = (256·Scoh > ``LOCK_TH``·Spow), and
-both sums restart. The flag takes its new value at most 8 cycles after the
-window's last symbol is in R4.
+both sums restart. The flag takes its new value 4 cycles after the cycle in
+which the window's last counted symbol is in R4.
 
 Coarse estimator
 ----------------

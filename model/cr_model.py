@@ -125,10 +125,20 @@ def decision_weights(yi, yq, apsk, ring_th):
     return 45, 45
 
 
-def phase_error(yi, yq, apsk=False, ring_th=0x12000):
+ACQUIRE_SHIFT = 3  # 16APSK inner-ring error gain while the lock flag is low
+
+
+def phase_error(yi, yq, apsk=False, ring_th=0x12000, locked=1):
+    """locked: the lock flag during the cycle the symbol is in R4."""
     wc, ws = decision_weights(yi, yq, apsk, ring_th)
     f = (wc * abs(yq) - ws * abs(yi)) >> 6
-    return -f if (yi < 0) != (yq < 0) else f
+    e = -f if (yi < 0) != (yq < 0) else f
+    if apsk and not locked:
+        # acquisition on the inner ring alone, which has no false stable point
+        if yi * yi + yq * yq > ring_th:
+            return 0
+        return saturate(e << ACQUIRE_SHIFT, SYMBOL_BITS)
+    return e
 
 
 # LOOP
@@ -208,6 +218,9 @@ class TrackResult:
     lock_cycles: list = field(default_factory=list)  # cycle whose R4 closes the window
 
 
+LOCK_LATENCY = 4  # a window closed by the symbol in R4 in cycle n sets the flag from cycle n + 4
+
+
 class TrackingPath:
     STAGES = 7  # R0 to R6
 
@@ -217,6 +230,7 @@ class TrackingPath:
         self.frequency = 0
         self.stages = [None] * self.STAGES
         self.lock = LockDetector()
+        self.flag_pipe = [0] * LOCK_LATENCY  # lock flag after each of the last cycles
         self.cycle = 0
         self.log = TrackResult()
 
@@ -230,19 +244,22 @@ class TrackingPath:
         return LANES * self.frequency if entering else 0
 
     def enter(self, lanes_i, lanes_q):
-        config = self.config
         group = Group()
         group.y_i, group.y_q, group.index = [], [], []
-        errors = []
         for k in range(LANES):
             index = ((self.phase + k * self.frequency) & MASK) >> 24
             yi, yq = rotate(lanes_i[k], lanes_q[k], COSINE[index], SINE[index])
             group.y_i.append(yi)
             group.y_q.append(yq)
             group.index.append(index)
-            errors.append(phase_error(yi, yq, config.apsk, config.ring_th))
-        group.correction_phase, group.correction_frequency = loop_corrections(errors, config.k1, config.k2)
         return group
+
+    def detect(self, group, locked):
+        """Detector and error sums of the group in R4, with the lock flag of that cycle."""
+        config = self.config
+        errors = [phase_error(yi, yq, config.apsk, config.ring_th, locked)
+                  for yi, yq in zip(group.y_i, group.y_q)]
+        group.correction_phase, group.correction_frequency = loop_corrections(errors, config.k1, config.k2)
 
     def step(self, valid, lanes_i=None, lanes_q=None):
         entering, leaving = self.stages[0], self.stages[-1]
@@ -257,8 +274,9 @@ class TrackingPath:
         self.frequency = frequency & MASK
 
         # shift R0 to R6
-        # The lane work of cycles 1 to 5 is done as the group enters, because it only
-        # needs P and F of cycle 0. Its results act when the group reaches R4 and R6.
+        # The rotation of cycles 1 to 3 is done as the group enters, because it only
+        # needs P and F of cycle 0. The detector works in R4 with that cycle's lock flag,
+        # and the corrections act when the group reaches R6.
         group = self.enter(lanes_i, lanes_q) if valid else None
         self.stages = [group] + self.stages[:-1]
         if group is not None:
@@ -267,11 +285,14 @@ class TrackingPath:
             self.log.y_q.append(group.y_q)
             self.log.index.append(group.index)
 
-        # lock on lane 0 of R4
+        # detector and lock on R4
         held = self.stages[4]
+        if held is not None:
+            self.detect(held, self.flag_pipe[0])
         if held is not None and self.lock.add(held.y_i[0], held.y_q[0], self.config):
             self.log.lock_flags.append(self.lock.locked)
             self.log.lock_cycles.append(self.cycle)
+        self.flag_pipe = self.flag_pipe[1:] + [self.lock.locked]
 
         self.log.phase.append(self.phase)
         self.log.frequency.append(self.frequency)

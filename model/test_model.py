@@ -179,6 +179,26 @@ def test_late_advance_is_caught():
     assert gaps_phase_error(LateAdvance) > 20
 
 
+# 16APSK ACQUISITION FROM A FALSE STABLE POINT
+
+class FlagIgnored(model.TrackingPath):
+    def detect(self, group, locked):
+        super().detect(group, 1)
+
+
+def test_apsk_start_at_28_degrees_leaves_the_false_point():
+    source = signals.Source(APSK16, seed=7, phase=np.deg2rad(28))
+    valid = np.ones(4000, dtype=bool)
+    tdata, phase = gen_cases.modulated(source, valid)
+    config = Config(loop_enable=1, modulation=APSK16, lock_th=gen_cases.APSK_LOCK_TH, lock_win=8, **gen_cases.GAINS)
+    result = model.TrackingPath(config).run(valid, tdata)
+    assert np.abs(gen_cases.phase_error_deg(result, phase)[-4000:]).max() < 3
+    assert result.lock_flags[-1] == 1
+    plain = FlagIgnored(config).run(valid, tdata)
+    assert np.abs(gen_cases.phase_error_deg(plain, phase)[-4000:]).min() > 20
+    assert set(plain.lock_flags) == {0}
+
+
 # LOCK DETECTOR
 
 def test_lock_flag_on_points_and_off_at_45_degrees():
@@ -231,7 +251,7 @@ def test_seed_words():
 
 def test_zero_spectrum_gives_no_seed():
     zeros = np.zeros(model.FFT_POINTS, dtype=np.int64)
-    estimate = model.estimate(zeros, zeros, Config())
+    estimate = model.estimate(zeros, zeros, Config(spectra_m1=0))
     assert (estimate.peak_bin, estimate.peak_value, estimate.seed_valid) == (0, 0, False)
 
 
@@ -246,13 +266,13 @@ def test_full_scale_accumulation_does_not_wrap():
 
 def test_tie_keeps_smaller_bin():
     real, imag, _ = gen_cases.tied_tones(2, 64)
-    estimate = model.estimate(real, imag, Config())
+    estimate = model.estimate(real, imag, Config(spectra_m1=0))
     assert estimate.accumulated[2] == estimate.accumulated[64]
     assert estimate.peak_bin == 2
 
 
 def test_abort_counts_exactly_abort_gap_cycles():
-    config = Config(abort_gap=256)
+    config = Config(spectra_m1=0, abort_gap=256)
     assert not model.run_timing(gen_cases.pattern(300, 255, 3700), config).aborted
     assert model.run_timing(gen_cases.pattern(300, 256, 3700), config).aborted
 

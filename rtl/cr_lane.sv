@@ -12,6 +12,7 @@ module cr_lane
   input  logic [7:0]              phase_index,      // R1
   input  logic [1:0]              modulation,
   input  logic [2*SYM_W-1:0]      ring_threshold,
+  input  logic                    lock,             // lock flag, read in R4
   output logic [2*SYM_W-1:0]      input_data,       // R0
   output logic [2*SYM_W-1:0]      symbol,           // R4
   output logic signed [SYM_W-1:0] error,            // R5
@@ -81,6 +82,7 @@ module cr_lane
     .y_q            (y_q),
     .modulation     (modulation),
     .ring_threshold (ring_threshold),
+    .lock           (lock),
     .error          (error),
     .ring_outer     (detector_outer)
   );

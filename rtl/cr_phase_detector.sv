@@ -7,6 +7,7 @@ module cr_phase_detector
   input  logic signed [SYM_W-1:0] y_q,
   input  logic [1:0]              modulation,
   input  logic [2*SYM_W-1:0]      ring_threshold,
+  input  logic                    lock,             // lock flag in this cycle
   output logic signed [SYM_W-1:0] error,            // R5
   output logic                    ring_outer        // R5, 16APSK outer ring
 );
@@ -18,6 +19,7 @@ module cr_phase_detector
   localparam logic signed [WEIGHTED_W-1:0] WEIGHT_SMALL = 17;
   localparam logic [SYM_W+5:0] SLOPE_LOW = 37;
   localparam logic [SYM_W+5:0] SLOPE_HIGH = 64;
+  localparam int ACQUIRE_SHIFT = 3;
 
   // FOLD TO THE FIRST QUADRANT
   logic [SYM_W-1:0]             magnitude_i;
@@ -67,15 +69,36 @@ module cr_phase_detector
   assign error_near_i = signed_error(WEIGHT_LARGE * b - WEIGHT_SMALL * a, flip);
   assign error_near_q = signed_error(WEIGHT_SMALL * b - WEIGHT_LARGE * a, flip);
 
+  // 16APSK ACQUISITION
+  // While unlocked, 16APSK steers on the inner ring alone at eight times the gain,
+  // since the outer ring holds the loop at false points near 28 degrees.
+  logic                    acquire;
+  logic                    acquire_fits;
+  logic signed [SYM_W-1:0] acquire_limit;
+  logic signed [SYM_W-1:0] error_acquire;
+  logic signed [SYM_W-1:0] error_outer;
+  logic signed [SYM_W-1:0] error_inner;
+
+  assign acquire = (modulation == MOD_APSK16) && !lock;
+  assign acquire_fits = error_even[SYM_W-1:SYM_W-1-ACQUIRE_SHIFT] == {(ACQUIRE_SHIFT + 1){error_even[SYM_W-1]}};
+  assign acquire_limit = {error_even[SYM_W-1], {(SYM_W - 1){~error_even[SYM_W-1]}}};   // -512 or 511
+  assign error_acquire = acquire_fits ? error_even <<< ACQUIRE_SHIFT : acquire_limit;
+
+  // RING SELECT
   always_comb begin
-    if (outer_next && near_i_axis) begin
-      error_next = error_near_i;
-    end else if (outer_next && near_q_axis) begin
-      error_next = error_near_q;
+    if (acquire) begin
+      error_outer = '0;
+    end else if (near_i_axis) begin
+      error_outer = error_near_i;
+    end else if (near_q_axis) begin
+      error_outer = error_near_q;
     end else begin
-      error_next = error_even;
+      error_outer = error_even;
     end
   end
+
+  assign error_inner = acquire ? error_acquire : error_even;
+  assign error_next = outer_next ? error_outer : error_inner;
 
   // R5 ERROR
   always_ff @(posedge clk) begin

@@ -70,6 +70,7 @@ module cr_track
       .phase_index    (phase_index[k]),
       .modulation     (modulation),
       .ring_threshold (ring_threshold),
+      .lock           (lock),
       .input_data     (input_data[k]),
       .symbol         (corrected[2*SYM_W*k +: 2*SYM_W]),
       .error          (errors[k]),

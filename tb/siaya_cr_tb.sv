@@ -39,6 +39,7 @@ module siaya_cr_tb;
   localparam logic [31:0] RING_RESET = 32'h0001_2000;
   localparam logic [31:0] LOCK_CFG_RESET = 32'h0000_0A30;
   localparam logic [31:0] EST_CFG_RESET = 32'h0400_7007;
+  localparam logic [31:0] EST_CFG_ONE_SPECTRUM = 32'h0400_4000;   // one spectrum a run, PEAK_TH 4
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -1511,7 +1512,7 @@ module siaya_cr_tb;
 
     // first pass, a run of one spectrum, then a gap
     replay_prepare("qpsk", 1'b1);
-    write_register(ADDR_EST_CFG, EST_CFG_RESET);
+    write_register(ADDR_EST_CFG, EST_CFG_ONE_SPECTRUM);
     replay_go();
     wait (play_index >= 200);
     write_register(ADDR_EST_CMD, 32'h1);
@@ -1698,7 +1699,7 @@ module siaya_cr_tb;
     if (segment_meta[4] != 0) check_spectrum("window acquire seg0");
 
     // START and window read together under traffic: the read is served first
-    write_register(ADDR_EST_CFG, EST_CFG_RESET);
+    write_register(ADDR_EST_CFG, EST_CFG_ONE_SPECTRUM);
     random_traffic = 1'b1;
     wait_clk(20);
     write_register(ADDR_SP_ADDR, 32'h40);
@@ -1735,7 +1736,7 @@ module siaya_cr_tb;
     idle_noise = 1'b0;
     write_twiddle_table(1'b0);
     replay_prepare("qpsk", 1'b1);
-    write_register(ADDR_EST_CFG, EST_CFG_RESET);
+    write_register(ADDR_EST_CFG, EST_CFG_ONE_SPECTRUM);
     write_register(ADDR_EST_CMD, 32'h1);
     wait_clk(8);
     replay_go();
