@@ -31,7 +31,7 @@ FLOW_SDC = $(FUNC_SDC)
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all tech synth equiv check-cells check-cells-selftest early lock-design-bench FORCE
+.PHONY: all tech synth equiv equiv-place check-cells check-cells-selftest early lock-design-bench vectors test ci FORCE
 all: synth check-cells
 
 # CONTENT STAMPS
@@ -98,3 +98,15 @@ early: $(EARLY_INPUT)
 
 lock-design-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+
+# VERIFICATION
+vectors:
+	python3 model/gen_cases.py
+
+test:
+	python3 -m pytest -q model
+	bash tb/run.sh
+
+# Every step of the CI, each judged on its own, with a count at the end
+ci:
+	bash scripts/ci.sh

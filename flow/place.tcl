@@ -76,3 +76,4 @@ source [file join $flow_dir .. scripts band_density.tcl]
 
 write_db $pnr_dir/2_place.odb
 write_def $pnr_dir/2_place.def
+write_verilog $pnr_dir/2_place.v

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Runs each CI step, goes on after a failure, and ends with the counts.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - started)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL; its exit code says so, and the verdict line must be there
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/siaya_cr.toml -j 4 --out "$out" "$@" || return 1
+  grep -q '"verdict"' "$out/report.json"
+}
+
+step model python3 -m pytest -q model
+step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants
+step synthesis make synth
+step cells bash -c 'make check-cells && make check-cells-selftest'
+step placement make floorplan place
+step floorplan make floorplan-check
+step equivalence make equiv-place
+step early signoff_step build/signoff/ci_early --early build/pnr/2_place.def
+
+for name in "${failures[@]}"; do echo "failed: $name"; done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
