@@ -21,13 +21,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# The layout stages set ::scan_paths_timed so that repair also sees the shift and reset-bypass paths.
+# Functional mode: the reset synchronizers are in the path. scan_mode is static in every mode, so the
+# layout stages hold it too; a free scan_mode only times paths from it that no mode has.
+set_case_analysis 0 [get_ports scan_mode]
+
+# The layout stages set ::scan_paths_timed so that repair also sees the shift paths.
 # Sign-off and synthesis hold functional mode.
 if {!([info exists ::scan_paths_timed] && $::scan_paths_timed)} {
     # Functional mode: scan shift is off
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: the reset synchronizers are in the path
-    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # DRIVERS AND LOADS
@@ -84,9 +86,5 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # axil_clk period for the same reason.
 set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
 
-# The layout stages keep removal timed, because with scan_mode free the resets reach every flop through the
-# synchronizer bypass, and shift mode times them there.
-if {!([info exists ::scan_paths_timed] && $::scan_paths_timed)} {
-    # Both resets release asynchronously into the synchronizers, so removal at the first stage is no check
-    set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
-}
+# Both resets release asynchronously into the synchronizers, so removal at the first stage is no check
+set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -481,3 +481,84 @@ clock on each side. In shift, the tester takes 16 ns of the 40 ns at each scan
 port.
 
 IR drop. 3% of 1.2 V is 36 mV per rail.
+
+Sizing
+------
+
+``LANES`` (3 to 5) moves the size most, and the plan asked for the value whose
+placed count comes nearest 31,000 cells. We synthesized and placed all three
+with the same flow (run ``r02`` in runs/):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - LANES
+     - synthesized cells
+     - placed cells
+     - notes
+   * - 3
+     - 33,198
+     - none
+     - the 1.5:1 core at 52% is 1,726 µm wide, and the macro rows need 1,755 µm
+   * - 4
+     - 36,911
+     - 40,308
+     - chosen
+   * - 5
+     - 41,798
+     - 45,212
+     - core 1,812 µm wide
+
+Three lanes would come nearer 31,000 in cell count, but the outline that 52%
+utilization gives at 1.5:1 is then too narrow for the two macro rows, and the
+throughput would fall to 360 Msym/s against the 480 Msym/s goal. We therefore
+keep four lanes. The placed count is 30% over the first estimate. Most of the
+excess is in the lock detector (3,860 cells against 1,200, from its five
+multipliers), the accumulator (2,990 against 1,800) and 1,070 tie cells that
+placement adds for the reset pins of flops without a reset.
+
+Floorplan
+---------
+
+The outline is derived from the content of the placed netlist with scan flops
+(run ``r01``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - standard cells with scan flops
+     - 526,396 µm² (211,545 µm² of them estimator)
+   * - six macros
+     - 552,112 µm²
+   * - core at 52% utilization
+     - 2,074,052 µm²
+   * - core, 1.5:1, on the site and row grid
+     - 1,764.00 × 1,175.58 µm (utilization 52.0%)
+   * - die, with 10 µm and 11 µm margins
+     - 1,784.16 × 1,198.26 µm
+
+The estimator takes the south band. Its macros sit in two rows facing one
+channel, with a 20 µm keep-out around each:
+
+- north row, unmirrored with pins facing south: ``u_cap0``, ``u_cap1``,
+  ``u_bank1``, west to east;
+- south row, mirrored with pins facing north: ``u_accum``, ``u_bank0``, with
+  ``u_bank0`` directly under ``u_bank1``, bit above bit;
+- ``u_twiddle`` turned R270 with its pins facing west, as a column at the east
+  end of the bank channel.
+
+The widest macro line with keep-outs is 1,755 µm of the 1,764 µm core. The band
+is 732 µm high, and its channel of 310 µm holds the estimator's logic at the
+same row density as the rest of the core. The capture pair sits at the west
+end, nearest lane 0 and ``est_power4``. The tracking path takes the north
+band, with the symbol input on the west edge, the output on the east edge and
+the AXI4-Lite pins on the north edge. Clock and reset pins sit near the middle
+of the north edge, ``scan_in`` on the west and ``scan_out`` on the east.
+
+The grid has Metal1 rails, Metal5 straps and TopMetal1 straps and pins. The
+SRAMs' Metal4 supply pins are crossed by Metal5 straps in macro grids. Signals
+route on Metal2 to Metal5, and TopMetal2 is left to the chip.

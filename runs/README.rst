@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner
+(1.08 V, 125 C) with 5% derates and 250 ps of setup uncertainty; before the
+clock tree they use ideal clocks. Hold, overflow and DRC stay empty until the
+stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 10 10 8 10 8 18
+
+   * - run
+     - stage reached
+     - commit
+     - WNS clk (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - r01a
+     - placement
+     - 90cd93b
+     - +0.334
+     - −15.81 (axil_clk)
+     -
+     -
+     -
+     - 1,103,052 µm², 53%
+   * - r01b
+     - placement
+     - this landing
+     - +0.400
+     - 0
+     -
+     -
+     -
+     - 1,103,052 µm², 53%
+   * - r02
+     - placement, LANES 3 to 5
+     - this landing
+     - see record
+     -
+     -
+     -
+     -
+     -
+
+Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
+constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``). The
+placement picture is ``r01_place.png``.
