@@ -6,6 +6,7 @@ BUILD ?= build
 TECH_DIR = $(BUILD)/tech
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/siaya_cr.v
+PNR_DIR ?= $(BUILD)/pnr
 STAMPS = $(BUILD)/stamps
 
 FUNC_SDC = constraints/func.sdc
