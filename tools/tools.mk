@@ -16,3 +16,24 @@ EQUIV = eqcheck --config
 # Scan is held off and the scan outputs leave both sides; the synthesis stages give the register pairs.
 equiv-place: $(PNR_DIR)/2_place.odb $(SYNTH_NETLIST)
 	tools/equiv_place.sh $(BUILD) $(PNR_DIR)/2_place.v $(RTL_FILES)
+
+# RESET X CHECK
+# Four-state run of NETLIST through reset; no control output may be X or Z afterwards.
+NETLIST ?= $(BUILD)/pnr/2_place.v
+XCHECK_SELFTEST = $(BUILD)/xcheck/selftest
+
+.PHONY: xcheck xcheck-selftest
+xcheck:
+	SIM="$(SIM)" tools/xcheck.sh $(NETLIST)
+
+# The copy's s_axil_bvalid flop has no reset: the check must exit 1 and name that output.
+xcheck-selftest:
+	@mkdir -p $(XCHECK_SELFTEST)
+	@python3 scripts/netlist_fault.py $(NETLIST) $(XCHECK_SELFTEST)/reset-off.v reset-off --port s_axil_bvalid
+	@status=0; SIM="$(SIM)" XCHECK_DIR=$(XCHECK_SELFTEST)/run tools/xcheck.sh $(XCHECK_SELFTEST)/reset-off.v \
+	    > $(XCHECK_SELFTEST)/reset-off.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^s_axil_bvalid unknown' $(XCHECK_SELFTEST)/reset-off.log; then \
+	    echo "xcheck-selftest: PASS, the check rejected the copy: $$(grep -m 1 '^s_axil_bvalid unknown' $(XCHECK_SELFTEST)/reset-off.log)"; \
+	else \
+	    echo "xcheck-selftest: FAIL, the check ended with $$status on the copy, not 1 naming s_axil_bvalid"; exit 1; \
+	fi
