@@ -111,3 +111,17 @@ test:
 # Every step of the CI, each judged on its own, with a count at the end
 ci:
 	bash scripts/ci.sh
+
+# SCAN SHIFT
+# Shifts a pattern through every chain of NETLIST in Icarus. The lengths come from tracing SCD pins and
+# must agree with the flow's chain report where the netlist's folder has one.
+NETLIST ?= $(BUILD)/pnr/2_place.v
+SCAN_REPORT ?= $(wildcard $(dir $(NETLIST))reports/scan_chains.rpt)
+
+.PHONY: scan-shift scan-shift-selftest
+scan-shift:
+	scripts/scan_shift.sh $(NETLIST) $(SCAN_REPORT)
+
+# Faulty copies of NETLIST: two links swapped, one SCD tied low, one SCE tied low. Each must be rejected.
+scan-shift-selftest:
+	scripts/scan_shift_selftest.sh $(NETLIST) $(SCAN_REPORT)
