@@ -94,4 +94,6 @@ Test
 Scan shift runs at 25 MHz with both clock ports driven by the tester clock,
 ``scan_en`` and ``scan_mode`` high. Eight chains of 411 or 412 flops connect
 ``scan_in[i]`` to ``scan_out[i]``. In functional use ``scan_en`` and
-``scan_mode`` must be tied low.
+``scan_mode`` must be tied low. ``scan_out`` then shows the last flop of each
+chain, which may be a datapath flop without reset, so it has no defined value
+in functional mode and must not be used there.
