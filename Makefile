@@ -125,3 +125,17 @@ scan-shift:
 # Faulty copies of NETLIST: two links swapped, one SCD tied low, one SCE tied low. Each must be rejected.
 scan-shift-selftest:
 	scripts/scan_shift_selftest.sh $(NETLIST) $(SCAN_REPORT)
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the routed block
+HANDOFF_DIR = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(PNR_DIR)/final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@for view in slow typ fast physical; do \
+	    echo "handoff: $$view"; \
+	    $(PNR_ENV) HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl \
+	        > $(HANDOFF_DIR)/$$view.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$$view.log; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_DIR)
