@@ -17,10 +17,14 @@ HEADER = "// model/gen_cases.py"
 IDLE_TAIL = 16
 BIN_HZ = model.SYMBOL_RATE / (4 * LANES * model.FFT_POINTS)
 ONE_BIN = model.SEED_STEP
+QUARTER_TURN = 1 << 30
 
 # TUNED DEFAULTS
 GAINS = dict(k1=11, k2=22)
 APSK_LOCK_TH = 8
+# Inside the inner ring's noise spread, and off the multiples of 4096, so that the ring
+# compare turns on the low bits of I² + Q² as well
+GAPS_RING_TH = 0x5800
 
 
 @dataclass
@@ -238,6 +242,16 @@ def gaps():
         raise ValueError(f"gaps: phase error {rms(error):.1f} deg rms, {np.max(np.abs(error)):.1f} deg peak")
     bench.notes.append(f"duty {np.mean(valid):.2f}, lock {flags_text(result.lock_flags)}, "
                        f"phase error {rms(error):.1f} deg rms, {np.max(np.abs(error)):.1f} deg peak")
+
+    # many symbols near RING_TH, with the loop locked
+    config = Config(loop_enable=1, modulation=APSK16, lock_th=APSK_LOCK_TH, ring_th=GAPS_RING_TH, **GAINS)
+    valid = full_rate(4000)
+    tdata, _ = modulated(source, valid)
+    result, _ = bench.segment(valid, tdata, config)
+    radius2 = np.square(np.array(result.y_i)) + np.square(np.array(result.y_q))
+    near = np.mean(np.abs(radius2 - GAPS_RING_TH) <= 2048)
+    bench.notes.append(f"RING_TH {GAPS_RING_TH:#x}: {100 * near:.0f}% of symbols within 2048 of it, "
+                       f"lock {flags_text(result.lock_flags)}")
     return bench
 
 
@@ -326,6 +340,20 @@ def est_edges():
     tdata, _ = modulated(source, valid)
     _, estimate = bench.segment(valid, tdata, config, start=True, stream=False, lock=False)
     bench.notes.append("clean" + estimate_text(estimate))
+
+    # a gap of ABORT_GAP cycles before the last two samples still aborts
+    last = model.FFT_POINTS - 2
+    valid = pattern(last, 256, 2)
+    tdata, _ = modulated(source, valid)
+    bench.segment(valid, tdata, config, start=True, stream=False, lock=False, wait=False)
+    bench.notes.append("aborted before the last two samples")
+
+    # a gap longer than a load before the last two samples: they still enter the spectrum
+    config = Config(modulation=QPSK, spectra_m1=0, peak_th=64, abort_gap=1024)
+    valid = pattern(last, 700, 2)
+    tdata, _ = modulated(source, valid)
+    _, estimate = bench.segment(valid, tdata, config, start=True, stream=False, lock=False)
+    bench.notes.append("late last samples" + estimate_text(estimate))
     return bench
 
 
@@ -355,6 +383,16 @@ def seedlock():
         result, estimate = bench.segment(valid, tdata, config, frequency=frequency, start=True)
         bench.notes.append(f"run {index}: lock {flags_text(result.lock_flags)}" + estimate_text(estimate)
                            + (", seed loaded" if bench.seed_loaded else ", seed not loaded"))
+
+    # F a quarter turn per symbol away: QPSK's 90° symmetry keeps the lock, and the seed is far from F
+    valid = full_rate(4300)
+    tdata, _ = modulated(source, valid)
+    frequency = (bench.path.frequency + QUARTER_TURN) & model.MASK
+    result, estimate = bench.segment(valid, tdata, config, frequency=frequency, start=True, stream=False, lock=False)
+    first = model.run_timing(valid, config).last_capture_cycle + model.RUN_TAIL_MIN
+    if not bench.seed_loaded or not all(result.lock[first:]):
+        raise ValueError(f"seedlock: seed loaded {bench.seed_loaded}, lock {result.lock_flags} from the load on")
+    bench.notes.append("run 2: F preset a quarter turn away, locked" + estimate_text(estimate) + ", seed loaded")
     return bench
 
 

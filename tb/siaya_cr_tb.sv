@@ -13,6 +13,9 @@ module siaya_cr_tb;
   localparam int AXI_TIMEOUT = 100;       // axil_clk cycles from request to response
   localparam int ERROR_LIMIT = 12;
   localparam longint SPECTRUM_CYCLES = 2960;
+  localparam longint SEED_STEP = 64'd1 << 19;   // one bin in the frequency word, 2^21 / LANES
+  localparam int RUN_CYCLES_MAX = 512 + 9 * 272 + 512 + 512;   // one-spectrum run at full rate, capture to done
+  localparam int CONTINUOUS_HOLD = 16000;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -285,6 +288,12 @@ module siaya_cr_tb;
   bit          seed_load_seen;
   int          helpers_running;   // forked checkers still using the register port
   bit          window_probe_on;
+  bit          segment_starts_run;   // the segment's registers hold a START
+  logic [31:0] segment_f_start;      // F_CURRENT once the segment's registers are written
+  logic [31:0] segment_status_start;
+  bit          config_change_busy;
+  logic [31:0] config_saved_ctrl;
+  logic [31:0] config_saved_ring;
   int          window_probe_busy;
   int          window_probe_done;
 
@@ -560,6 +569,51 @@ module siaya_cr_tb;
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     if (lost) s_axil_bready = 1'b0;
+    write_busy = 1'b0;
+  endtask
+
+  // The address and data beats of one write, each from its own axil_clk cycle on. Once a beat is
+  // taken its signals change, as AXI4-Lite allows while the valid is low.
+  task automatic axil_write_split(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                  input int address_delay, input int data_delay, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    int waited;
+
+    while (write_busy) axil_drive_point();
+    write_busy = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    response = 2'bxx;
+    forever begin
+      axil_drive_point();
+      s_axil_awvalid = !address_done && waited >= address_delay;
+      s_axil_awaddr = address_done ? address ^ 12'h0F0 : address;
+      s_axil_wvalid = !data_done && waited >= data_delay;
+      s_axil_wdata = data_done ? ~data : data;
+      s_axil_wstrb = data_done ? ~strobe : strobe;
+      s_axil_bready = 1'b1;
+      axil_sample_point();
+      if (axil_rst_n !== 1'b1) begin
+        fail($sformatf("split write to %h cut by register reset", address));
+        break;
+      end
+      if (s_axil_bvalid === 1'b1) begin
+        if (!address_done || !data_done) fail($sformatf("split write to %h answered before both beats", address));
+        response = s_axil_bresp;
+        break;
+      end
+      if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1) data_done = 1'b1;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("split write to %h: no response after %0d axil_clk cycles", address, AXI_TIMEOUT));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
     write_busy = 1'b0;
   endtask
 
@@ -892,15 +946,18 @@ module siaya_cr_tb;
     bit f_written;
 
     f_written = 1'b0;
+    segment_starts_run = 1'b0;
     for (int i = 0; i < register_pairs(); i++) begin
       address = reg_words[2 * i];
       data = reg_words[2 * i + 1];
       if (address[31:12] != 0) vector_error($sformatf("%s: register address %h", where, address));
       write_register(address[11:0], data);
       if (address[11:0] == ADDR_F_MANUAL) f_written = 1'b1;
+      if (address[11:0] == ADDR_EST_CMD && data[0]) segment_starts_run = 1'b1;
     end
     wait_clk(8);
     if (f_written) expect_register(ADDR_F_CURRENT, f_manual_shadow, {where, " F_CURRENT after F_MANUAL"});
+    read_register(ADDR_F_CURRENT, segment_f_start);
   endtask
 
   task automatic start_outputs(input int expected);
@@ -937,6 +994,7 @@ module siaya_cr_tb;
     load_segment_meta(name, segment);
     load_segment_data(name, segment);
     read_register(ADDR_SPECTRA, spectra_before);
+    read_register(ADDR_STATUS, segment_status_start);
     apply_segment_registers(where);
     run_spectra = int'(est_cfg_shadow[3:0]) + 1;
 
@@ -948,10 +1006,15 @@ module siaya_cr_tb;
         poll_spectra(run_spectra);
       join_none
     end
-    seed_watch_on = name == "acquire";
+    seed_watch_on = name == "acquire" || name == "seedlock";
     if (seed_watch_on) begin
       fork
         watch_seed_load(where);
+      join_none
+    end
+    if (name == "est_edges" && segment == 0) begin
+      fork
+        change_config_in_run(where);
       join_none
     end
     play_input(int'(segment_meta[0]));
@@ -991,6 +1054,38 @@ module siaya_cr_tb;
     end
     if (segment_meta[3] != 0) check_estimator_results(where);
     if (segment_meta[4] != 0) check_spectrum(where);
+    if (segment_starts_run && !ctrl_shadow[4]) check_no_seed_load(where);
+    if (name == "est_edges" && segment == 0) restore_config(where);
+  endtask
+
+  // With AUTO_SEED clear F is never loaded from a seed, and with LOOP_EN clear as well it cannot move.
+  task automatic check_no_seed_load(input string where);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (status[ST_SEED_LOADED] && !segment_status_start[ST_SEED_LOADED]) begin
+      fail($sformatf("%s: SEED_LOADED set by a run without AUTO_SEED (STATUS %h)", where, status));
+    end
+    if (!ctrl_shadow[0]) expect_register(ADDR_F_CURRENT, segment_f_start, {where, " F_CURRENT with LOOP_EN and AUTO_SEED clear"});
+  endtask
+
+  // MODULATION and RING_TH change while the run captures. The run keeps the copy it took at its
+  // start, so its spectrum must still be the one of its starting configuration.
+  task automatic change_config_in_run(input string where);
+    config_change_busy = 1'b1;
+    config_saved_ctrl = ctrl_shadow;
+    config_saved_ring = ring_shadow;
+    wait (play_index >= 128 || !play_active);
+    if (!play_active) vector_error($sformatf("%s: input too short for a change during the run", where));
+    write_register(ADDR_CTRL, (ctrl_shadow & ~32'h6) | (ctrl_shadow[2:1] == 2'd2 ? 32'h0 : 32'h4));
+    write_register(ADDR_RING, 32'h000F_FFFF);
+    if (!play_active) fail($sformatf("%s: configuration written after the input ended", where));
+    config_change_busy = 1'b0;
+  endtask
+
+  task automatic restore_config(input string where);
+    wait (!config_change_busy);
+    write_register(ADDR_CTRL, config_saved_ctrl);
+    write_register(ADDR_RING, config_saved_ring);
   endtask
 
   // A case uses the estimator when any segment starts a run.
@@ -1066,8 +1161,28 @@ module siaya_cr_tb;
         fail($sformatf("acquire seg%0d: seed not loaded (STATUS %h)", segment, status));
       end
     end
-    if (name == "seedlock" && status[ST_SEED_LOADED]) begin
-      fail($sformatf("seedlock seg%0d: seed loaded while locked and within a bin (STATUS %h)", segment, status));
+    if (name == "seedlock") seedlock_checks(segment, status);
+  endtask
+
+  // The loop is locked at every run's end. F is preset near the carrier, or a quarter turn per
+  // symbol away from it, which QPSK's 90 degree symmetry leaves locked; the seed is loaded only then.
+  task automatic seedlock_checks(input int segment, input logic [31:0] status);
+    longint distance;
+    distance = longint'($signed(est_words[2] - segment_f_start));
+    if (distance < 0) distance = -distance;
+    if (!status[ST_LOCK]) fail($sformatf("seedlock seg%0d: LOCK low after the run (STATUS %h)", segment, status));
+    if (distance > 2 * SEED_STEP) begin
+      if (!status[ST_SEED_LOADED] || !seed_load_seen) begin
+        fail($sformatf("seedlock seg%0d: seed %h more than a bin from F %h not loaded while locked (STATUS %h)",
+                       segment, est_words[2], segment_f_start, status));
+      end
+    end else if (distance < SEED_STEP / 2) begin
+      if (status[ST_SEED_LOADED]) begin
+        fail($sformatf("seedlock seg%0d: seed loaded while locked and within a bin (STATUS %h)", segment, status));
+      end
+    end else begin
+      vector_error($sformatf("seedlock seg%0d: seed %h neither near F %h nor far from it", segment, est_words[2],
+                             segment_f_start));
     end
   endtask
 
@@ -1138,6 +1253,68 @@ module siaya_cr_tb;
         end
       end
     end
+  endtask
+
+  // ABORT AGAINST A COMPLETING SPECTRUM
+  // Continuous runs of three spectra on random data stop after the second capture, for a gap of
+  // exactly ABORT_GAP cycles, and traffic resumes right after it. The first spectrum's pass ends
+  // during the gap. A later abort can leave no fewer spectra counted, so SPECTRA must rise by 0
+  // below some gap and by 1 from it on, which is checked cycle by cycle around that gap.
+  task automatic abort_trial(input int gap, output int counted);
+    logic [31:0] status;
+    logic [31:0] spectra_before;
+    logic [31:0] spectra_after;
+    int capture;
+    int length;
+
+    // two captures, the gap, 64 groups and an idle tail
+    capture = int'(SPECTRUM_CYCLES) + 512;
+    length = capture + gap + 64 + 16;
+    for (int i = 0; i < length; i++) begin
+      if (i < capture || (i >= capture + gap && i < capture + gap + 64)) input_words[i] = {1'b1, random_group()};
+      else input_words[i] = {1'b0, 80'h0};
+    end
+    write_register(ADDR_EST_CFG, {16'(gap), 8'h40, 8'h02});
+    read_register(ADDR_SPECTRA, spectra_before);
+    play_input(length);
+    wait_estimator(longint'(gap) + 4000, status);
+    if (!status[ST_ABORTED]) fail($sformatf("abort gap %0d: runs not aborted (STATUS %h)", gap, status));
+    read_register(ADDR_SPECTRA, spectra_after);
+    counted = int'(spectra_after - spectra_before);
+    if (counted > 1) fail($sformatf("abort gap %0d: SPECTRA rose by %0d, beyond the first spectrum", gap, counted));
+  endtask
+
+  task automatic run_abort_sweep();
+    int low;
+    int high;
+    int middle;
+    int counted;
+
+    start_outputs(0);
+    write_register(ADDR_CTRL, 32'h0000_0020);
+    low = 256;
+    high = 1024;
+    abort_trial(low, counted);
+    if (counted != 0) fail($sformatf("abort gap %0d, shorter than a pass: the first spectrum counted", low));
+    abort_trial(high, counted);
+    if (counted != 1) fail($sformatf("abort gap %0d, two passes long: the first spectrum not counted", high));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      abort_trial(middle, counted);
+      if (counted != 0) high = middle;
+      else low = middle;
+    end
+    $display("  note: the first spectrum of an aborted run counts from ABORT_GAP %0d", high);
+    for (int gap = high - 4; gap <= high + 3; gap++) begin
+      if (gap == low || gap == high) continue;
+      abort_trial(gap, counted);
+      if (counted != int'(gap > low)) begin
+        fail($sformatf("abort gap %0d: SPECTRA rose by %0d, but by 0 at gap %0d and by 1 at gap %0d",
+                       gap, counted, low, high));
+      end
+    end
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_EST_CFG, EST_CFG_RESET);
   endtask
 
   // REGISTERS
@@ -1348,6 +1525,44 @@ module siaya_cr_tb;
     wait_clk(10);
     expect_register(ADDR_F_CURRENT, 32'h0, "F_CURRENT after core reset");
     expect_register(ADDR_F_MANUAL, 32'h4444_0003, "F_MANUAL kept through core reset");
+
+    // address and data beats in different cycles, wdata and wstrb changed once the data is taken
+    for (int r = 1; r < 6; r++) begin
+      for (int order = 0; order < 2; order++) begin
+        logic [1:0] response;
+        logic [3:0] strobe;
+        strobe = strobes[(2 * r + order) % 6];
+        write_register(rw_address[r], 32'h1234_5678);
+        axil_write_split(rw_address[r], 32'hEDCB_A987, strobe, order == 0 ? 3 : 0, order == 0 ? 0 : 3, response);
+        if (response !== OKAY) fail($sformatf("split write to %h answered %b", rw_address[r], response));
+        else note_write(rw_address[r], 32'hEDCB_A987, strobe);
+        expected = ((32'h1234_5678 & ~strobe_mask(strobe)) | (32'hEDCB_A987 & strobe_mask(strobe))) & rw_mask[r];
+        expect_register(rw_address[r], expected, $sformatf("split write with strobe %b, %s first", strobe,
+                                                           order == 0 ? "data" : "address"));
+      end
+    end
+
+    // all ones, then each reset alone: the core reset keeps the registers, the register reset clears them
+    for (int r = 0; r < 8; r++) write_register(rw_address[r], 32'hFFFF_FFFF);
+    assert_core_reset();
+    wait_clk(10);
+    release_core_reset();
+    wait_clk(16);
+    for (int r = 0; r < 8; r++) expect_register(rw_address[r], rw_mask[r], "all ones kept through core reset");
+    assert_axil_reset();
+    wait_clk(10);
+    release_axil_reset();
+    wait_clk(8);
+    check_reset_values("after all ones and register reset");
+
+    // the core works from the reset values: no continuous run and no loop correction under traffic
+    random_traffic = 1'b1;
+    wait_clk(40);
+    read_register(ADDR_F_CURRENT, f_value);
+    expect_estimator_idle(6, "after all ones and register reset");
+    expect_register(ADDR_F_CURRENT, f_value, "F_CURRENT under traffic with LOOP_EN back at 0");
+    random_traffic = 1'b0;
+    wait_clk(10);
   endtask
 
   // RESETS
@@ -1506,6 +1721,7 @@ module siaya_cr_tb;
     logic [31:0] f_before;
     logic [31:0] f_after;
     logic [31:0] spectra;
+    logic [31:0] spectra_after;
     int stop_input;
 
     write_twiddle_table(1'b0);
@@ -1570,6 +1786,25 @@ module siaya_cr_tb;
     expect_register(ADDR_SPECTRA, 32'h1, "SPECTRA after a START cut by register reset");
     read_register(ADDR_F_CURRENT, f_after);
     if (f_after !== f_before) fail($sformatf("F_CURRENT moved from %h to %h across register reset", f_before, f_after));
+
+    // register reset alone during continuous runs of one spectrum: the core keeps its copy, so runs
+    // go on starting until the release reloads CONTINUOUS at 0
+    write_register(ADDR_EST_CFG, EST_CFG_ONE_SPECTRUM);
+    write_register(ADDR_CTRL, 32'h0000_0020);
+    poll_register(ADDR_STATUS, 32'h1 << ST_BUSY, 32'h1 << ST_BUSY, 8, "continuous run under traffic");
+    read_register(ADDR_SPECTRA, spectra);
+    assert_axil_reset();
+    wait_clk(CONTINUOUS_HOLD);
+    release_axil_reset();
+    wait_clk(8);
+    read_register(ADDR_SPECTRA, spectra_after);
+    if (int'(spectra_after - spectra) < CONTINUOUS_HOLD / RUN_CYCLES_MAX - 1) begin
+      fail($sformatf("SPECTRA went from %0d to %0d over %0d cycles of register reset in continuous mode",
+                     spectra, spectra_after, CONTINUOUS_HOLD));
+    end
+    wait_estimator(64'd20000, status);
+    expect_estimator_idle(5, "with CONTINUOUS reloaded at 0 after register reset");
+    expect_register(ADDR_F_CURRENT, f_before, "F_CURRENT after continuous runs with LOOP_EN and AUTO_SEED at 0");
     random_traffic = 1'b0;
     wait_clk(12);
   endtask
@@ -1818,6 +2053,12 @@ module siaya_cr_tb;
     window_probe_on = 1'b0;
     seed_watch_on = 1'b0;
     seed_load_seen = 1'b0;
+    segment_starts_run = 1'b0;
+    segment_f_start = '0;
+    segment_status_start = '0;
+    config_change_busy = 1'b0;
+    config_saved_ctrl = '0;
+    config_saved_ring = '0;
     helpers_running = 0;
     window_probe_busy = 0;
     window_probe_done = 0;
@@ -1862,7 +2103,11 @@ module siaya_cr_tb;
 
     case (test_name)
       "workload": run_workload();
-      "qpsk", "oqpsk", "gaps", "lowsnr", "est_edges", "seedlock": run_case(test_name);
+      "qpsk", "oqpsk", "gaps", "lowsnr", "seedlock": run_case(test_name);
+      "est_edges": begin
+        run_case("est_edges");
+        run_abort_sweep();
+      end
       "acquire": begin
         run_case("acquire");
         if (!lock_seen_high) fail("acquire: lock flag never rose");
