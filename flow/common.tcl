@@ -22,6 +22,18 @@ set sram_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 
+# Liberty of each timing corner: the standard cells' file, and the ending of the SRAMs' files
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Wire capacitance of each corner against layer_rc.tcl, which holds the slow
+# corner's maximum RC (nominal times 1.12). Typical is nominal, and the fast
+# corner takes the minimum RC, 0.89 of nominal, as sign-off extracts it.
+set corner_cap_scale {slow 1.0 typ 0.893 fast 0.795}
+
 # Technology set-up outputs
 set tech_dont_use $tech_dir/router_dont_use.txt
 set tech_layer_rc $tech_dir/layer_rc.tcl
@@ -68,6 +80,17 @@ set sram_m5_offset 6.0
 set signal_layers Metal2-Metal5
 set forbidden_layers {TopMetal2}
 
+# Global routing capacity held back per layer. The 20 um gaps between the
+# north macros are the channel's only upright ways to the tracking band, and
+# more than 0.3 on Metal2 overflowed them.
+set grt_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10                ;# percent under the LEF's ratios
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Plain fill alone: the kit's decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # PLACEMENT SETTINGS
 set place_density 0.60
 set scan_chain_count 8
@@ -77,6 +100,17 @@ set tie_high_master sg13g2_tiehi
 set scan_enable_port scan_en
 set first_stage_pattern {*reset_sync*stage1*}
 set stitch_column_width 40.0
+
+# CLOCK TREE SETTINGS
+set root_gates {u_track_gate.u_cell u_est_gate.u_cell}
+set enable_module u_gate_ctrl
+set root_gate_reach 40.0             ;# from the clock pin, in um
+set cts_cluster_size 8               ;# Liberty's fanout limit
+set cts_max_skew 0.25
+set crossing_buffer sg13g2_buf_4
+set hold_margin 0.10                 ;# for the SRAM inputs, kept at every end
+set max_clock_skew 0.6
+set max_insertion_delay 2.7
 
 # THREADS
 set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
@@ -97,6 +131,41 @@ proc read_timing_views {} {
   read_liberty $slow_lib
   foreach master $sram_masters {
     read_liberty $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
+}
+
+# Several corners in one session. Corners must be named before any Liberty is read.
+proc read_corner_views {corners} {
+  global kit_dir sram_masters corner_views
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $corner_views $corner] cell_view sram_view
+    read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/$cell_view.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_$sram_view.lib
+    }
+  }
+}
+
+# Repeats the wire RC of the technology set-up for each corner, with its capacitance scaled.
+proc set_corner_rc {corners} {
+  global tech_layer_rc corner_cap_scale
+  set handle [open $tech_layer_rc]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach corner $corners {
+    set scale [dict get $corner_cap_scale $corner]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+        continue
+      }
+      set words [string trim $line]
+      set at [lsearch -exact $words -capacitance]
+      if {$at >= 0} {
+        lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * $scale}]
+      }
+      {*}$words -corner $corner
+    }
   }
 }
 
@@ -403,4 +472,102 @@ proc trace_scan_chains {} {
     lappend chains [list "scan_in\[$index\]" $output $flops $lockups $domains]
   }
   return $chains
+}
+
+# Buffers and inverters of the approved clock cell list
+proc clock_tree_cells {} {
+  global tech_dir
+  set cells {}
+  set handle [open $tech_dir/clock_cells.txt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match #* $line]} {
+      continue
+    }
+    if {[lindex $line 1] eq "tree"} {
+      lappend cells [lindex $line 0]
+    }
+  }
+  close $handle
+  return $cells
+}
+
+# Rising-edge arrival of a clock at each of its register and macro clock
+# pins in one corner, derates included: {pin {early late}}.
+proc clock_pin_arrivals {clock corner} {
+  set found {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+      dict set found [get_full_name $pin] [list $early $late]
+    }
+  }
+  return $found
+}
+
+# Skew is the spread of the pins' mean arrivals (early and late averaged, so
+# that derates cancel); insertion delay is the latest late arrival.
+proc clock_figures {clock corner} {
+  set arrivals [clock_pin_arrivals $clock $corner]
+  if {[dict size $arrivals] == 0} {
+    return [list 0 0.0 0.0 0.0]
+  }
+  set means {}
+  set latest -1e9
+  dict for {pin times} $arrivals {
+    lassign $times early late
+    lappend means [expr {($early + $late) / 2.0}]
+    set latest [expr {max($latest, $late)}]
+  }
+  set first [tcl::mathfunc::min {*}$means]
+  set last [tcl::mathfunc::max {*}$means]
+  set mean [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+  return [list [dict size $arrivals] $mean [expr {$last - $first}] $latest]
+}
+
+# Worst slack, total negative slack and failing endpoints of one corner.
+proc corner_slack {corner path_delay} {
+  set worst ""
+  foreach path [find_timing_paths -scenes $corner -path_delay $path_delay -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set failing [find_timing_paths -scenes $corner -path_delay $path_delay -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set tns 0.0
+  foreach path $failing {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  return [list $worst $tns [llength $failing]]
+}
+
+# Timing and clock figures of a stage, to the log and to reports/STAGE_summary.rpt
+proc report_stage {stage corners} {
+  global report_dir
+  set lines {}
+  foreach {check path_delay} {setup max hold min} {
+    foreach corner $corners {
+      if {$check eq "setup" && $corner ne "slow"} {
+        continue
+      }
+      lassign [corner_slack $corner $path_delay] wns tns count
+      lappend lines [format "%-5s %-4s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" $check $corner $wns $tns $count]
+    }
+  }
+  lappend lines [format "limits     slew %d  capacitance %d  fanout %d pins over" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    foreach corner $corners {
+      lassign [clock_figures $clock $corner] count mean skew insertion
+      lappend lines [format "%-8s %-4s sinks %5d  skew %.3f ns  insertion %.3f ns  mean %.3f ns" \
+        $clock $corner $count $skew $insertion $mean]
+    }
+  }
+  set handle [open $report_dir/${stage}_summary.rpt w]
+  foreach line $lines {
+    puts $line
+    puts $handle $line
+  }
+  close $handle
 }

@@ -25,16 +25,96 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -n 25 $(basename $@).log; rm -f $(basename $@).odb $(basename $@).def; exit 1; fi
 endef
 
-.PHONY: floorplan place floorplan-check layout-image
+.PHONY: floorplan place cts route finish gds clock-report clock-report-selftest floorplan-check layout-image
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
+cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(TECH_FILES) $(FLOORPLAN_SCRIPTS)
 	$(call run_stage,flow/floorplan.tcl)
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_SDC) $(TECH_FILES) $(PLACE_SCRIPTS)
 	$(call run_stage,flow/place.tcl)
+
+# CLOCK TREE, ROUTING AND FINISH
+# These stages rerun when the content of an input changes (see CONTENT STAMPS in the Makefile).
+CTS_SCRIPTS = flow/common.tcl flow/cts.tcl
+cts_INPUTS = $(PNR_DIR)/2_place.odb $(FLOW_SDC) $(TECH_FILES) $(TECH_DIR)/clock_cells.txt $(CTS_SCRIPTS)
+
+$(STAMPS)/cts.sha: $(PNR_DIR)/2_place.odb $(TECH_DIR)/clock_cells.txt
+
+$(PNR_DIR)/3_cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,flow/cts.tcl)
+
+ROUTE_SCRIPTS = flow/common.tcl flow/route.tcl
+route_INPUTS = $(PNR_DIR)/3_cts.odb $(FLOW_SDC) $(TECH_FILES) $(ROUTE_SCRIPTS)
+
+$(STAMPS)/route.sha: $(PNR_DIR)/3_cts.odb
+
+# One run writes the global route (4_groute) and the detailed route (5_route)
+$(PNR_DIR)/5_route.odb: $(STAMPS)/route.sha
+	@rm -f $(PNR_DIR)/4_groute.odb $(PNR_DIR)/4_groute.def
+	$(call run_stage,flow/route.tcl)
+
+$(PNR_DIR)/4_groute.odb: $(PNR_DIR)/5_route.odb
+
+FINISH_SCRIPTS = flow/common.tcl flow/finish.tcl
+finish_INPUTS = $(PNR_DIR)/5_route.odb $(FLOW_SDC) $(TECH_FILES) $(FINISH_SCRIPTS)
+
+$(STAMPS)/finish.sha: $(PNR_DIR)/5_route.odb
+
+# The stage also writes the sign-off set: final.odb, final.def and the netlist final.v
+$(PNR_DIR)/6_final.odb: $(STAMPS)/finish.sha
+	@rm -f $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v
+	$(call run_stage,flow/finish.tcl)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/6_final.odb
+
+# GDS
+# The kit's cell layouts replace the LEF abstracts; the LEFs are those the layout was made with.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+gds_INPUTS = $(PNR_DIR)/final.def scripts/merge_gds.py
+
+$(STAMPS)/gds.sha: $(PNR_DIR)/final.def
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(STAMPS)/gds.sha
+	@start=$$(date +%s); \
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(PNR_DIR)/final.def $@ --top siaya_cr --map $(PLATFORM_DIR)/sg13g2.map \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)); \
+	echo "final.gds: $$(( $$(date +%s) - start )) s"
+
+# CLOCK REPORT
+# Skew and insertion delay of every clock at three corners. CLOCK_MAX_SKEW=0.3 or CLOCK_MAX_INSERTION=2.0 on the
+# command line tightens a limit, and CLOCK_LAYOUT=$(PNR_DIR)/3_cts.odb measures an earlier stage.
+CLOCK_LAYOUT ?= $(PNR_DIR)/final.odb
+CLOCK_LIMITS = $(if $(CLOCK_MAX_SKEW),CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW)) \
+  $(if $(CLOCK_MAX_INSERTION),CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION))
+
+clock-report: $(CLOCK_LAYOUT)
+	@$(PNR_ENV) CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(CLOCK_LIMITS) $(PNR) scripts/clock_report.tcl \
+	  > $(PNR_DIR)/reports/clock_report.log 2>&1 || { grep -E '^(MISS|PASS|CLOCK|FLOW)' $(PNR_DIR)/reports/clock_report.log; exit 1; }
+	@grep -E '^(MISS|PASS|CLOCK)' $(PNR_DIR)/reports/clock_report.log
+
+# The report must reject the layout against a skew limit of 10 ps with exit 1. A pass, or a report that
+# could not run, fails the target.
+clock-report-selftest: $(CLOCK_LAYOUT)
+	@status=0; $(PNR_ENV) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_MAX_SKEW=0.01 CLOCK_REPORT=$(PNR_DIR)/reports/clock_selftest.rpt \
+	  $(PNR) scripts/clock_report.tcl > $(PNR_DIR)/reports/clock_selftest.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^MISS' $(PNR_DIR)/reports/clock_selftest.log; then \
+	    echo "clock-report-selftest: PASS, the report rejected a skew limit of 10 ps"; \
+	else \
+	    echo "clock-report-selftest: FAIL, the report ended with $$status and no miss at 10 ps"; exit 1; \
+	fi
 
 floorplan-check: $(PNR_DIR)/2_place.odb
 	@$(PNR_ENV) CHECK_LAYOUT=$(PNR_DIR)/2_place.odb $(PNR) scripts/check_floorplan.tcl

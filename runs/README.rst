@@ -46,7 +46,17 @@ stage that measures them.
      -
      -
      -
+   * - r03
+     - GDS, sign-off layout, timing and decks
+     - this landing
+     - +0.846
+     - 0
+     - +0.087 (fast)
+     - none short of tracks
+     - 0
+     - 1,128,414 µm², 54%
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
-constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``). The
+constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
+``r03_layout.rst`` (clock tree, routing and finish, with sign-off's figures). The
 placement picture is ``r01_place.png``.

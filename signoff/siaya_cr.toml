@@ -54,3 +54,9 @@ reason = "asserted asynchronously, released through a two-flop cr_reset_sync in 
 what = "latch"
 names = ["*lockup*"]
 reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock to the other"
+
+# DECKS
+# The kit's extra rules run on one core and take over an hour at this size; a release of over 10,000
+# cells leaves them out as well.
+[decks]
+extra_rules = false

@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# PLACED DATABASE
+# Setup is repaired at the slow corner and hold at both; corners come before any Liberty.
+set corners {slow fast}
+require_file $pnr_dir/2_place.odb
+read_corner_views $corners
+read_db $pnr_dir/2_place.odb
+read_constraints
+read_technology_setup
+set_corner_rc $corners
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDefUnits])}]
+
+# ROOT GATES
+# Each root gate moves next to the clock pin with the flop of u_gate_ctrl that
+# enables it, and the inverter that synthesis put between the two, so that the
+# gated branch starts at the root. They stay fixed from here on.
+set pin_box [[$block findBTerm clk] getBBox]
+set root_x [expr {[$pin_box xCenter] / $unit}]
+set root_y [expr {[$pin_box yCenter] / $unit}]
+lassign [core_box_um] core_x0 core_y0 core_x1 core_y1
+set target_y [expr {$core_y1 - 4.0}]
+
+set root_cells {}
+set side -1
+foreach name $root_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    flow_fail "no root gate $name"
+  }
+  # Back from the gate's enable pin, through one-input cells, to the flop
+  set group [list $gate]
+  set net [[$gate findITerm GATE] getNet]
+  set enable ""
+  while {$enable eq "" && [llength $group] < 4} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend group $driver
+    if {[$driver findITerm CLK] ne "NULL"} {
+      set enable $driver
+    } elseif {[$driver findITerm A] ne "NULL" && [$driver findITerm B] eq "NULL"} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$enable eq "" || ![string match $enable_module.* [$enable getName]]} {
+    flow_fail "the enable of $name is no flop of $enable_module"
+  }
+  set offset 4.0
+  foreach inst $group {
+    set x [expr {$root_x + $side * $offset}]
+    $inst setLocation [expr {round($x * $unit)}] [expr {round($target_y * $unit)}]
+    $inst setPlacementStatus PLACED
+    lappend root_cells $inst
+    set offset [expr {$offset + 4.0}]
+  }
+  set side [expr {-$side}]
+}
+detailed_placement
+foreach inst $root_cells {
+  set box [$inst getBBox]
+  set distance [expr {abs([$box xCenter] / $unit - $root_x) + abs([$box yCenter] / $unit - $root_y)}]
+  puts [format "root cell %-40s %-16s %6.1f um from the clock pin" [$inst getName] [[$inst getMaster] getName] $distance]
+  if {$distance > $root_gate_reach} {
+    flow_fail "[$inst getName] lies $distance um from the clock pin"
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic; the
+# output registers sat right on their ports. Clock ports get the tree's.
+buffer_ports
+detailed_placement
+
+# The enables' inputs now travel to the middle of the north edge
+estimate_parasitics -placement
+repair_design
+
+# CLOCK TREE
+set tree_cells [clock_tree_cells]
+puts "tree cells: $tree_cells"
+if {$crossing_buffer ni $tree_cells} {
+  flow_fail "$crossing_buffer is no tree cell of the clock list"
+}
+set started [clock seconds]
+clock_tree_synthesis -buf_list $tree_cells -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+puts "Clock tree: [expr {[clock seconds] - $started}] s"
+report_cts -out_file $report_dir/3_cts_tree.rpt
+
+# CROSSING BALANCE
+# axil_clk has a twelfth of clk's sinks and a shallower tree, and the
+# crossings between the two are timed as synchronous paths. Buffers at its
+# root bring its mean arrival to clk's at the slow corner.
+estimate_parasitics -placement
+set axil_pin_box [[$block findBTerm axil_clk] getBBox]
+set chain_x [expr {[$axil_pin_box xCenter] / $unit}]
+set gap [expr {[lindex [clock_figures clk slow] 1] - [lindex [clock_figures axil_clk slow] 1]}]
+set step 0.1                         ;# a buffer's delay, measured again at each one
+set added 0
+while {$gap > $step / 2 && $added < 12} {
+  set root_net [[$block findBTerm axil_clk] getNet]
+  insert_buffer -net [$root_net getName] -buffer_cell $crossing_buffer -buffer_name axil_clk_delay_$added \
+    -location [list $chain_x [expr {$target_y - 4.0 * $added}]]
+  estimate_parasitics -placement
+  set left [expr {[lindex [clock_figures clk slow] 1] - [lindex [clock_figures axil_clk slow] 1]}]
+  set step [expr {max(0.02, $gap - $left)}]
+  set gap $left
+  incr added
+}
+puts [format "axil_clk root: %d buffers, clk's mean arrival less axil_clk's %.3f ns" $added $gap]
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# TIMING REPAIR
+set started [clock seconds]
+repair_timing -setup -setup_margin $setup_margin(cts)
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+puts "Timing repair and legalization: [expr {[clock seconds] - $started}] s"
+
+set faults [check_supply_pins]
+incr faults [check_macros]
+if {[catch {check_placement -verbose -report_file_name $report_dir/3_cts_placement.rpt} message]} {
+  puts "check_placement: $message"
+  incr faults
+}
+estimate_parasitics -placement
+set fanout_faults [sta::max_fanout_violation_count]
+if {$fanout_faults > 0} {
+  report_check_types -max_fanout -violators
+  incr faults $fanout_faults
+}
+if {$faults > 0} {
+  flow_fail "$faults faults after the clock tree"
+}
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report_dir/3_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report_dir/3_cts_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_clock_skew -digits 3
+report_design_area
+report_stage 3_cts $corners
+
+write_db $pnr_dir/3_cts.odb
+write_def $pnr_dir/3_cts.def
