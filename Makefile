@@ -139,3 +139,40 @@ handoff: $(PNR_DIR)/final.odb flow/handoff.tcl
 	        > $(HANDOFF_DIR)/$$view.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$$view.log; exit 1; }; \
 	done
 	@ls -l $(HANDOFF_DIR)
+
+# LAYOUT MEASUREMENTS
+# Idle standard-cell power against the sustained workload (at most 15%), from gate-level runs of the bench on
+# POWER_NETLIST with POWER_LAYOUT; POWER_SPEF when given (nominal extraction, as make stage-margins leaves in
+# build/stage_margins/final_nominal.spef), else placement estimates, and the figure is then an estimate.
+POWER_NETLIST ?= $(PNR_DIR)/final.v
+POWER_LAYOUT ?= $(PNR_DIR)/final.def
+POWER_SPEF ?=
+
+# Endpoints that meet a stage's setup margin at placement, clock tree or global route must meet setup
+# after extraction of the final layout. The stages are timed from their databases in the router.
+STAGE_DATABASES ?= $(PNR_DIR)/2_place.odb $(PNR_DIR)/3_cts.odb $(PNR_DIR)/4_groute.odb
+FINAL_DEF ?= $(PNR_DIR)/final.def
+
+# The 500 worst setup paths of the routed layout on global-route estimates against extraction (mean error
+# within 3%, each within 10%); rc-fit then writes per-layer R and C factors from the same runs.
+ROUTED_DATABASE ?= $(PNR_DIR)/final.odb
+ROUTED_DEF ?= $(PNR_DIR)/final.def
+
+.PHONY: idle-power stage-margins rc-correlation rc-fit
+idle-power:
+	scripts/idle_power.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
+
+stage-margins:
+	$(PYTHON) scripts/stage_margins.py --router "$(PNR)" --margins $(TECH_DIR)/margins.tcl $(STAGE_DATABASES) $(FINAL_DEF)
+
+rc-correlation:
+	$(PYTHON) scripts/rc_correlation.py --router "$(PNR)" $(ROUTED_DATABASE) $(ROUTED_DEF)
+
+rc-fit:
+	$(PYTHON) scripts/rc_fit.py --layer-rc $(TECH_DIR)/layer_rc.tcl --def $(ROUTED_DEF)
+
+# FULL SIGN-OFF
+# Every result from the checkout to GDS and the hand-off views, then the sign-off command and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Rebuilds every result from the checkout, runs the sign-off command and the project's own checks.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff_steps
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - started)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# LAYOUT TO GDS
+# A failed build stops here: nothing after it could be judged.
+step build make tech synth floorplan place cts route finish gds handoff
+if [ "$failed" -ne 0 ]; then
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
+# SIGN-OFF COMMAND
+step signoff signoff run signoff/siaya_cr.toml -j 6
+
+# OWN CHECKS
+final=build/pnr/final.v
+step cells make check-cells CHECK_NETLISTS="build/synth/siaya_cr.v build/pnr/2_place.v $final"
+step cells-selftest make check-cells-selftest
+step floorplan make floorplan-check
+step clocks make clock-report
+step scan-shift make scan-shift NETLIST=$final
+step reset-x make xcheck NETLIST=$final
+step idle-power make idle-power
+step rc-correlation make rc-correlation
+step stage-margins make stage-margins
+
+for name in "${failures[@]}"; do echo "failed: $name"; done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
