@@ -30,7 +30,7 @@ stage that measures them.
      - 1,103,052 µm², 53%
    * - r01b
      - placement
-     - this landing
+     - 4ffe931
      - +0.400
      - 0
      -
@@ -39,7 +39,7 @@ stage that measures them.
      - 1,103,052 µm², 53%
    * - r02
      - placement, LANES 3 to 5
-     - this landing
+     - 4ffe931
      - see record
      -
      -
@@ -48,7 +48,7 @@ stage that measures them.
      -
    * - r03
      - GDS, sign-off layout, timing and decks
-     - this landing
+     - e1af551
      - +0.846
      - 0
      - +0.087 (fast)
@@ -56,7 +56,19 @@ stage that measures them.
      - 0
      - 1,128,414 µm², 54%
 
+   * - r04
+     - whole sign-off, both modes, every corner
+     - e1af551 layout
+     - +0.846
+     - 0
+     - +0.087 (fast)
+     -
+     - 0
+     - 1,128,414 µm², 54%
+
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
-``r03_layout.rst`` (clock tree, routing and finish, with sign-off's figures). The
-placement picture is ``r01_place.png``.
+``r03_layout.rst`` (clock tree, routing and finish, with sign-off's figures),
+``r04_signoff.rst`` (whole sign-off runs and the own measurements). The
+placement picture is ``r01_place.png``. ``signoff.csv`` holds the figures of the
+last whole sign-off run, which its record check compares.
