@@ -562,3 +562,29 @@ of the north edge, ``scan_in`` on the west and ``scan_out`` on the east.
 The grid has Metal1 rails, Metal5 straps and TopMetal1 straps and pins. The
 SRAMs' Metal4 supply pins are crossed by Metal5 straps in macro grids. Signals
 route on Metal2 to Metal5, and TopMetal2 is left to the chip.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3c04bf2, after the first full pass through layout
+and sign-off (runs r03 and r04) asked for no further change. Later RTL changes
+need a reason from a report, a review or a failing test, named in the commit.
+
+On the frozen netlist, 52% utilization at 1.5:1 gives this outline (run r01):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - outline
+     - width
+     - height
+     - area
+   * - die
+     - 1,784.16 µm
+     - 1,198.26 µm
+     - 2.1379 mm²
+   * - core
+     - 1,764.00 µm
+     - 1,175.58 µm
+     - 2.0737 mm²

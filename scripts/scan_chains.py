@@ -119,15 +119,20 @@ def successors(netlist, net, depth=8, inverted=False):
 
 def clock_domain(netlist, inst):
     net = netlist.cells[inst][1].get("CLK") or netlist.cells[inst][1].get("GATE_N")
+    inversions = 0
     for _ in range(64):
         if net in CLOCK_PORTS:
-            return net
+            # The tree builds with inverter pairs; an odd count would be the other edge
+            return net if inversions % 2 == 0 else f"~{net}"
         source, cell, pin = netlist.driver(net)
         if cell == "assign":
             net = pin
         elif source and CLOCK_PASS.match(cell):
             pins = netlist.cells[source][1]
             net = pins.get("A") or pins.get("CLK")
+        elif source and INVERT.match(cell):
+            inversions += 1
+            net = netlist.cells[source][1].get("A")
         else:
             return "?"
     return "?"

@@ -1,0 +1,103 @@
+r04: whole sign-off of the routed block
+=======================================
+
+The layout of r03 (``final.def`` and ``final.gds``, RTL of commit 3c04bf2) went
+through the whole sign-off command in both modes at the slow, typical and fast
+corners, with parasitics extracted by the command itself and the workload's
+activity for power and IR drop.
+
+First run
+---------
+
+28 checks passed and one failed::
+
+   FAIL  structure    6 of 7 items passed
+         fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input":
+         s_axil_araddr[0], s_axil_araddr[1], s_axil_awaddr[0], s_axil_awaddr[1]
+
+The register interface ignores bits 1:0 of both addresses by specification
+(interface.rst, "Register map"), so synthesis leaves them unread. They are now
+listed with that reason in ``signoff/siaya_cr.toml``.
+
+Second run
+----------
+
+The same layout, with the list above::
+
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  lvs          13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+         note: not a full proof: 694 of 11394 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS siaya_cr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - limit
+   * - setup slack, slow corner, extracted, 5% OCV
+     - +0.846 ns
+     - ≥ 0
+   * - hold slack, worst corner (fast)
+     - +0.087 ns
+     - ≥ 0
+   * - clock skew / latency (sign-off's measure)
+     - 0.135 ns / 1.506 ns
+     -
+   * - static IR drop, each rail
+     - 0.048% (0.57 mV)
+     - 3%
+   * - power at the workload, typical corner
+     - 34.96 mW (macros 5.14 mW)
+     -
+   * - placed cells, utilization
+     - 42,008, 54.4%
+     -
+   * - router violations, DRC markers
+     - 0, 0
+     - 0
+   * - symbol rate, spectrum period
+     - 480.02 Msym/s, 2,960 cycles
+     - ≥ 480, ≤ 3,000
+
+The IR figure feeds each rail over all of its TopMetal1 pins with ideal
+supplies, as sign-off does for a block; the chip's own drop comes on top. The
+kit's extra DRC rules and the density rules were not run.
+
+Own measurements on the same layout
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - check
+     - result
+     - limit
+   * - skew / insertion, clk, slow / typ / fast (``make clock-report``)
+     - 0.252 / 1.501, 0.157 / 0.968, 0.114 / 0.655 ns
+     - 0.6 / 2.7 ns
+   * - skew / insertion, axil_clk, slow / typ / fast
+     - 0.063 / 1.594, 0.042 / 1.013, 0.026 / 0.694 ns
+     - 0.6 / 2.7 ns
+   * - RC correlation, 500 worst setup paths (``make rc-correlation``)
+     - mean +0.86%, worst +5.54%
+     - 3%, 10%
+   * - stage margins (``make stage-margins``)
+     - no endpoint that met a stage's margin fails after extraction (8,025 endpoints)
+     - none
+   * - idle standard-cell power (``make idle-power``)
+     - not taken: the gate-level workload run of the script fails the testbench's estimator checks
+     - 15%
+
+The idle power script's own gate-level simulation does not reproduce the
+workload run that sign-off's gate-level simulation passes on the same netlist,
+so its figure (7.0% on this netlist with nominal extraction) rests on a failing
+run and is not taken. It stands in signoff/pending.

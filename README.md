@@ -7,8 +7,8 @@ decision-directed second-order loop in the recursive parallel form, and passes
 the corrected symbols with a lock flag to the demapper. A coarse estimator
 (fourth power, 512-point FFT, accumulation over up to 16 spectra) finds large
 Doppler offsets and seeds the loop's frequency. Registers sit on a 60 MHz
-AXI4-Lite slave. The block holds about 40,000 placed standard cells and six
-SRAM macros.
+AXI4-Lite slave. The block holds 42,008 placed standard cells and six SRAM
+macros on a 1.78 × 1.20 mm die.
 
 ![Placed block](runs/r01_place.png)
 
@@ -17,25 +17,29 @@ south band around the bank channel, the tracking path in the north band.
 
 ## Status
 
-The RTL, the testbench, the constraints and the flow through placement stand.
-The clock tree, routing and sign-off have not been run yet, so the block is
-**not signed off**. Figures below come from the commit that adds this file.
+The block is routed, and the whole sign-off command passes on it: `SIGNOFF PASS
+siaya_cr: 29 passed` (run r04, layout of commit e1af551, RTL frozen at
+3c04bf2). It is **not yet signed off as a whole**, because one of the project's
+own checks is open: the idle-power script's gate-level workload run fails the
+testbench, so its figure is not taken (signoff/pending). The rebuild from a
+clean checkout (`make signoff`) is the confirming run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| symbol rate | ≥ 480 Msym/s | 480.02 Msym/s | testbench `test=workload` |
-| spectrum period | ≤ 3,000 cycles | 2,960 cycles | testbench `test=workload` |
+| symbol rate | ≥ 480 Msym/s | 480.02 Msym/s | r04, testbench `test=workload` |
+| spectrum period | ≤ 3,000 cycles | 2,960 cycles | r04, testbench `test=workload` |
 | loop delay D | ≤ 8 cycles | 7 cycles | model test `test_correction_reaches_the_seventh_group`, bit-exact stream runs |
-| setup at placement, clk | ≥ −0.42 ns (5% of the period) | +0.400 ns, ideal clocks | r01b |
-| setup, slow corner, extracted | ≥ 0 | not run | |
-| hold, slow and fast | ≥ 0 | not run | |
-| starting utilization | 52% | 52.0% | r01 |
-| skew / insertion delay | ≤ 0.6 ns / ≤ 2.7 ns | not run | |
-| idle standard-cell power | ≤ 15% of the workload | not run (estimate 8 to 10%, plan.rst) | |
-| static IR drop | ≤ 3% per rail | not run | |
-| RC correlation, 500 worst paths | mean ≤ 3%, each ≤ 10% | not run | |
-| stage margins | no endpoint that meets a stage's margin fails after extraction | not run | |
-| placed cells | about 31,000 | 40,308 | r01, r02 |
+| setup, slow corner, extracted, 5% OCV, 250 ps | ≥ 0 | +0.846 ns | r04 |
+| hold, slow and fast, 50 ps | ≥ 0 | +0.241 ns slow, +0.087 ns fast | r04 |
+| port budgets (3.3, 3.8, 9.2 ns) | as specified | met | r04 (sdc, slack) |
+| starting utilization | 52% | 52.0% (54.4% final) | r01, r04 |
+| skew / insertion delay | ≤ 0.6 ns / ≤ 2.7 ns | clk 0.252 / 1.501 ns, axil_clk 0.063 / 1.594 ns (slow corner, worst) | r03 clock report |
+| idle standard-cell power | ≤ 15% of the workload | open (7.0% from a failing gate-level run, not taken) | r04 |
+| static IR drop | ≤ 3% per rail | 0.048% | r04 |
+| RC correlation, 500 worst paths | mean ≤ 3%, each ≤ 10% | mean +0.86%, worst +5.54% | r04 |
+| stage margins | no endpoint that meets a stage's margin fails after extraction | none of 8,025 | r04 |
+| DRC, LVS, antennas | clean | clean (the kit's extra rules not run) | r04 |
+| placed cells | about 31,000 | 42,008 | r03 |
 
 The placed count is over the plan. Three lanes would come nearer, but their
 outline cannot hold the macro rows and they would miss the throughput goal
@@ -66,7 +70,9 @@ sign-off. `build/` is created on demand.
 ```
 make ci        # the test command: model tests, function sign-off checks, synthesis,
                # placement, floorplan check, equivalence and early sign-off
+make signoff   # every result from the checkout to GDS and hand-off views, the sign-off
+               # command and the own checks
 make test      # model tests and all twelve testbench runs
 make vectors   # regenerate tests/cases/ from the model
-make synth floorplan place layout-image
+make synth floorplan place cts route finish gds handoff
 ```
