@@ -37,3 +37,8 @@ xcheck-selftest:
 	else \
 	    echo "xcheck-selftest: FAIL, the check ended with $$status on the copy, not 1 naming s_axil_bvalid"; exit 1; \
 	fi
+
+# TESTBENCH IN THE FOUR-STATE SIMULATOR
+.PHONY: bench-sim
+bench-sim:
+	tools/bench_sim.sh
