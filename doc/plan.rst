@@ -563,6 +563,34 @@ The grid has Metal1 rails, Metal5 straps and TopMetal1 straps and pins. The
 SRAMs' Metal4 supply pins are crossed by Metal5 straps in macro grids. Signals
 route on Metal2 to Metal5, and TopMetal2 is left to the chip.
 
+Technology set-up
+-----------------
+
+``flow/tech_setup.tcl`` runs at build time from the installed kit and writes
+into ``build/tech/``. It only removes cells or tightens values:
+
+- the approved logic cell list and the clock cell list, each excluded cell with
+  its reason. ``scripts/check_cells.tcl`` holds every netlist of the flow to
+  them (synthesized, placed and routed), and rejects the netlist in
+  ``tests/cases/outside_cell``;
+- per-layer R and C for placement and global-route estimates: the router
+  platform's values, with capacitance raised 12% to the slow corner's maximum
+  RC;
+- the setup margin of each stage, with its basis in the generated file:
+  0.42 ns at placement, 0.30 ns after the clock tree and 0.10 ns at global
+  route.
+
+Correlation on this block (run r04): on the 500 worst setup paths of the routed
+layout, global-route delay differs from OpenRCX extraction by +0.86% on
+average and by at most +5.54% (limits 3% and 10%). A least-squares fit of
+per-layer factors to the same paths moved the mean to +0.53% but the worst
+path to +7.45%, so the set-up keeps the platform's values, which correlate
+within the limits as they are. No endpoint of 8,025 that met a stage's margin
+failed after extraction. The largest losses from a stage to the final layout
+were 2.30 ns from placement (the root gate's enable, before the tree), 0.86 ns
+from the clock tree and 0.81 ns from global route, all on paths with more than
+3 ns of slack, so the margins stand.
+
 RTL freeze
 ----------
 
