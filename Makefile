@@ -158,9 +158,13 @@ FINAL_DEF ?= $(PNR_DIR)/final.def
 ROUTED_DATABASE ?= $(PNR_DIR)/final.odb
 ROUTED_DEF ?= $(PNR_DIR)/final.def
 
-.PHONY: idle-power stage-margins rc-correlation rc-fit
+.PHONY: idle-power idle-power-selftest stage-margins rc-correlation rc-fit
 idle-power:
 	scripts/idle_power.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
+
+# The check must reject the same run with its idle and workload windows swapped
+idle-power-selftest:
+	scripts/idle_power_selftest.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
 
 stage-margins:
 	$(PYTHON) scripts/stage_margins.py --router "$(PNR)" --margins $(TECH_DIR)/margins.tcl $(STAGE_DATABASES) $(FINAL_DEF)

@@ -96,8 +96,10 @@ count_window() {
     fail "no $test activity from $from to $to ns: see $work/$test.count.log"
   python3 scripts/power_activity.py window "$work/nets.tsv" "$work/$test.counts" "$work/$test.saif"
 }
+rm -f "$work/windows.sha"
 count_window workload "$workload_from" "$workload_to"
 count_window idle "$idle_from" "$idle_to"
+sha256sum < "$netlist" > "$work/windows.sha"
 
 # POWER
 POWER_LAYOUT=$layout POWER_SPEF=$spef WORKLOAD_SAIF=$work/workload.saif IDLE_SAIF=$work/idle.saif \

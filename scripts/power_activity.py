@@ -17,6 +17,8 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 TOP = "siaya_cr_power.bench.dut"
 SCOPE = ("siaya_cr_power", "bench", "dut")
 CONNECTION = r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)"
+BUS = r"\.(\w+)\(\s*\{([^}]*)\}\s*\)"
+BIT = r"\\\S+\s|[^,\s{}]+"
 
 
 def fail(message):
@@ -44,6 +46,11 @@ def copy_netlist(source, target, table, counter):
                                            re.M | re.S):
         if cell not in KEYWORDS:
             rows += [(raw(instance), pin, raw(net)) for pin, net in re.findall(CONNECTION, body)]
+            # Macro buses, most significant bit first
+            for pin, inner in re.findall(BUS, body):
+                bits = re.findall(BIT, inner)
+                rows += [(raw(instance), f"{pin}[{len(bits) - 1 - index}]", raw(net)) for index, net in
+                         enumerate(bits) if not re.match(r"\d", net.strip())]
     if len(rows) < 1000:
         fail(f"{source}: only {len(rows)} pin connections found")
 
@@ -55,6 +62,17 @@ def copy_netlist(source, target, table, counter):
                   lambda match: match[1] + rename(match[2]) + match[3] + rename(match[4]) + match[5], text, flags=re.M)
     text = re.sub(r"^(\s*wire\s+)(\\\S+\s|[^\s;]+)(\s*;)", lambda match: match[1] + rename(match[2]) + match[3],
                   text, flags=re.M)
+    # A bus connection left unrenamed names a net that no longer exists, which the simulator then creates
+    # undriven, so the macros' pins would float.
+    text = re.sub(BUS, lambda match: f".{match[1]}({{{', '.join(rename(bit) for bit in re.findall(BIT, match[2]))}}})",
+                  text)
+    # Every connection must now name a renamed wire, a port or a constant
+    known = set(plain.values()) | set(ports) | {port.split("[")[0] for port in ports}
+    used = [net for _, net in re.findall(CONNECTION, text)]
+    used += [bit for _, inner in re.findall(BUS, text) for bit in re.findall(BIT, inner)]
+    stray = sorted({net.strip() for net in used if net.strip() not in known and not re.match(r"\d", net.strip())})
+    if stray:
+        fail(f"{source}: {len(stray)} connected nets are neither wires nor ports, e.g. {stray[0]}")
     open(target, "w").write(text)
 
     # Counter index: the ports' bits, then the inner nets
@@ -114,7 +132,7 @@ def window(table, counts, target):
     for net, connected in pins.items():
         if net in activity:
             for instance, pin in connected:
-                by_instance[instance].append(entry(pin, activity[net]))
+                by_instance[instance].append(entry(re.sub(r"([\[\]])", r"\\\1", pin), activity[net]))
     for instance, entries in by_instance.items():
         lines += [f"(INSTANCE {instance}", "(NET", *entries, "))"]
     lines += [")"] * len(SCOPE) + [")"]

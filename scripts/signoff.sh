@@ -43,9 +43,10 @@ step floorplan make floorplan-check
 step clocks make clock-report
 step scan-shift make scan-shift NETLIST=$final
 step reset-x make xcheck NETLIST=$final
-step idle-power make idle-power
 step rc-correlation make rc-correlation
 step stage-margins make stage-margins
+# Power takes the nominal extraction that the margin step leaves behind
+step idle-power make idle-power POWER_SPEF=build/stage_margins/final_nominal.spef
 
 for name in "${failures[@]}"; do echo "failed: $name"; done
 echo "$passed passed, $failed failed"
