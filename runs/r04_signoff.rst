@@ -94,10 +94,40 @@ Own measurements on the same layout
      - no endpoint that met a stage's margin fails after extraction (8,025 endpoints)
      - none
    * - idle standard-cell power (``make idle-power``)
-     - not taken: the gate-level workload run of the script fails the testbench's estimator checks
+     - 6.92%: 2.87 mW idle against 41.42 mW in the workload
      - 15%
 
-The idle power script's own gate-level simulation does not reproduce the
-workload run that sign-off's gate-level simulation passes on the same netlist,
-so its figure (7.0% on this netlist with nominal extraction) rests on a failing
-run and is not taken. It stands in signoff/pending.
+Idle power
+----------
+
+The first power run failed the testbench's estimator checks at gate level while
+sign-off's own gate-level simulation passed them on the same netlist. The power
+harness renames every net of its netlist copy to short names, and it renamed
+single-net connections but not the bus connections of the six macros, which
+the simulator then created as new undriven nets. With bus connections renamed,
+and an unknown net now stopping the script, both runs pass and every pin is
+annotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - standard cells, typical corner, nominal extraction
+     - workload (mW)
+     - idle (mW)
+   * - clock
+     - 5.86
+     - 1.19
+   * - sequential
+     - 18.41
+     - 1.67
+   * - combinational
+     - 17.14
+     - 0.00
+   * - total
+     - 41.42
+     - 2.87
+
+The ratio is 6.92%, within the plan's estimate of 8 to 10%. Macros (11.26 mW in
+the workload) are left out, as the limit is on standard cells. Glitches are not
+counted, because the activity comes from a simulation without cell delays.

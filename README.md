@@ -34,7 +34,7 @@ clean checkout (`make signoff`) is the confirming run.
 | port budgets (3.3, 3.8, 9.2 ns) | as specified | met | r04 (sdc, slack) |
 | starting utilization | 52% | 52.0% (54.4% final) | r01, r04 |
 | skew / insertion delay | ≤ 0.6 ns / ≤ 2.7 ns | clk 0.252 / 1.501 ns, axil_clk 0.063 / 1.594 ns (slow corner, worst) | r03 clock report |
-| idle standard-cell power | ≤ 15% of the workload | open (7.0% from a failing gate-level run, not taken) | r04 |
+| idle standard-cell power | ≤ 15% of the workload | 6.92% (2.87 of 41.42 mW, typical corner, extracted) | r04 |
 | static IR drop | ≤ 3% per rail | 0.048% | r04 |
 | RC correlation, 500 worst paths | mean ≤ 3%, each ≤ 10% | mean +0.86%, worst +5.54% | r04 |
 | stage margins | no endpoint that meets a stage's margin fails after extraction | none of 8,025 | r04 |
