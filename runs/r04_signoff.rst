@@ -131,3 +131,31 @@ annotated.
 The ratio is 6.92%, within the plan's estimate of 8 to 10%. Macros (11.26 mW in
 the workload) are left out, as the limit is on standard cells. Glitches are not
 counted, because the activity comes from a simulation without cell delays.
+
+Own checks seen to fail
+-----------------------
+
+Each of the project's own checks was run once on a bad input and failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - bad input and result
+   * - cell lists
+     - ``tests/cases/outside_cell``: exit 1 (``make check-cells-selftest``)
+   * - floorplan and scan targets
+     - ``u_bank0`` turned to R0 in a copy of the placed database: 3 misses, exit 1
+   * - clock report
+     - a skew limit of 0.1 ns: 8 misses, exit 1 (``make clock-report-selftest``)
+   * - scan shift
+     - copies with two links swapped, one SCD tied low and one SCE tied low: each rejected (``make scan-shift-selftest``)
+   * - reset X check
+     - a copy whose ``s_axil_bvalid`` flop lost its reset: output named, exit 1 (``make xcheck-selftest``)
+   * - idle power
+     - the same run with the idle and workload windows swapped: 1,446%, exit 1 (``make idle-power-selftest``)
+   * - RC correlation
+     - capacitance times 1.4 in a copy of the set-up: mean +7.22%, 90 paths over 10%, exit 1
+   * - stage margins
+     - the clock tightened to 6.333 ns: 27 endpoints met a stage's margin and failed at the end, exit 1
