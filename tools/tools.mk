@@ -42,3 +42,8 @@ xcheck-selftest:
 .PHONY: bench-sim
 bench-sim:
 	tools/bench_sim.sh
+
+# EQUIVALENCE OF THE ROUTED NETLIST
+# The RTL against the placed netlist, then the placed netlist against the routed one
+equiv-final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
+	tools/equiv_final.sh $(BUILD) $(PNR_DIR)/2_place.v $(PNR_DIR)/final.v $(RTL_FILES)
