@@ -39,6 +39,7 @@ step signoff signoff run signoff/siaya_cr.toml -j 6
 final=build/pnr/final.v
 step cells make check-cells CHECK_NETLISTS="build/synth/siaya_cr.v build/pnr/2_place.v $final"
 step cells-selftest make check-cells-selftest
+step equivalence make equiv-final
 step floorplan make floorplan-check
 step clocks make clock-report
 step scan-shift make scan-shift NETLIST=$final
