@@ -66,9 +66,20 @@ stage that measures them.
      - 0
      - 1,128,414 µm², 54%
 
+   * - r05
+     - ``make signoff`` from a clean checkout
+     - 3400335
+     - +0.846
+     - 0
+     - +0.087 (fast)
+     -
+     - 0
+     - 1,128,414 µm², 54%
+
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
 ``r03_layout.rst`` (clock tree, routing and finish, with sign-off's figures),
-``r04_signoff.rst`` (whole sign-off runs and the own measurements). The
+``r04_signoff.rst`` (whole sign-off runs and the own measurements, and r05,
+the rebuild from a clean checkout). The
 placement picture is ``r01_place.png``. ``signoff.csv`` holds the figures of the
 last whole sign-off run, which its record check compares.

@@ -159,3 +159,26 @@ Each of the project's own checks was run once on a bad input and failed:
      - capacitance times 1.4 in a copy of the set-up: mean +7.22%, 90 paths over 10%, exit 1
    * - stage margins
      - the clock tightened to 6.333 ns: 27 endpoints met a stage's margin and failed at the end, exit 1
+
+r05: rebuild from a clean checkout
+----------------------------------
+
+``make signoff`` in a fresh clone of commit 3400335 rebuilt the technology
+set-up, synthesis and every layout stage to GDS and the hand-off views (166 s),
+then ran the sign-off command (1,263 s) and the own checks. The sign-off
+command's record check found every figure equal to ``runs/signoff.csv``, so the
+layout of r04 was reproduced::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS siaya_cr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check is not applicable in a clone outside the project's working
+folder, where the locked limits cannot be compared; it passes in the working
+folder and in CI.
+
+The own checks in the same run::
+
+   PASS  cells, cells-selftest, floorplan, clocks, scan-shift, reset-x,
+         rc-correlation (257 s), stage-margins (70 s), idle-power
+   POWER PASS: idle standard-cell power is 6.92% of the workload
+   11 passed, 0 failed

@@ -17,12 +17,11 @@ south band around the bank channel, the tracking path in the north band.
 
 ## Status
 
-The block is routed, and the whole sign-off command passes on it: `SIGNOFF PASS
-siaya_cr: 29 passed` (run r04, layout of commit e1af551, RTL frozen at
-3c04bf2). It is **not yet signed off as a whole**, because one of the project's
-own checks is open: the idle-power script's gate-level workload run fails the
-testbench, so its figure is not taken (signoff/pending). The rebuild from a
-clean checkout (`make signoff`) is the confirming run.
+The block is routed and signed off at its targets. A rebuild from a clean
+checkout of commit 3400335 (`make signoff`, run r05) reproduced the layout of
+run r04 exactly and gave `SIGNOFF PASS siaya_cr: 29 passed`, with every own
+check below passing. The RTL is frozen at commit 3c04bf2. The kit's extra DRC
+rules and its density rules were not run (see runs/r04_signoff.rst).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
