@@ -286,7 +286,7 @@ module siaya_cr_tb;
   int          spectra_changes_seen;
   bit          seed_watch_on;
   bit          seed_load_seen;
-  int          helpers_running;   // forked checkers still using the register port
+  int          checkers_running;   // forked checkers still using the register port
   bit          window_probe_on;
   bit          segment_starts_run;   // the segment's registers hold a START
   logic [31:0] segment_f_start;      // F_CURRENT once the segment's registers are written
@@ -1025,7 +1025,7 @@ module siaya_cr_tb;
       if (seed_watch_on && status[ST_SEED_LOADED]) wait (seed_load_seen);
       seed_watch_on = 1'b0;
       spectra_polling = 1'b0;
-      wait (helpers_running == 0);
+      wait (checkers_running == 0);
       if (segment_meta[5][1] && !status[ST_ABORTED]) fail($sformatf("%s: run not aborted (STATUS %h)", where, status));
       if (!segment_meta[5][1] && (status[ST_ABORTED] || !status[ST_DONE])) begin
         fail($sformatf("%s: run did not complete (STATUS %h)", where, status));
@@ -1126,7 +1126,7 @@ module siaya_cr_tb;
     longint difference;
     longint bound;
 
-    helpers_running++;
+    checkers_running++;
     seed_load_seen = 1'b0;
     quiet_since = cycle;
     while (seed_watch_on) begin
@@ -1147,7 +1147,7 @@ module siaya_cr_tb;
       quiet_since = read_start;
       wait_clk(4);
     end
-    helpers_running--;
+    checkers_running--;
   endtask
 
   // Checks a few cases add to the common ones.
@@ -1193,7 +1193,7 @@ module siaya_cr_tb;
     logic [31:0] value;
     logic [31:0] last_value;
     longint last_cycle;
-    helpers_running++;
+    checkers_running++;
     read_register(ADDR_SPECTRA, last_value);
     last_cycle = cycle;
     spectra_changes_seen = 0;
@@ -1207,7 +1207,7 @@ module siaya_cr_tb;
       end
       last_cycle = cycle;
     end
-    helpers_running--;
+    checkers_running--;
   endtask
 
   task automatic run_workload();
@@ -1225,7 +1225,7 @@ module siaya_cr_tb;
       play_segment("workload", segment);
     end
     spectra_polling = 1'b0;
-    wait (helpers_running == 0);
+    wait (checkers_running == 0);
 
     if (output_groups == 0) begin
       fail("workload: no output groups to measure the symbol rate");
@@ -1822,7 +1822,7 @@ module siaya_cr_tb;
     bit lost;
     bit use_twiddle;
 
-    helpers_running++;
+    checkers_running++;
     use_twiddle = 1'b0;
     while (window_probe_on) begin
       read_register(ADDR_STATUS, before_status);
@@ -1851,7 +1851,7 @@ module siaya_cr_tb;
       end
       use_twiddle = !use_twiddle;
     end
-    helpers_running--;
+    checkers_running--;
   endtask
 
   task automatic run_window();
@@ -1920,7 +1920,7 @@ module siaya_cr_tb;
     window_probe_on = 1'b0;
     if (status[ST_SEED_LOADED]) wait (seed_load_seen);
     seed_watch_on = 1'b0;
-    wait (helpers_running == 0);
+    wait (checkers_running == 0);
     if (window_probe_busy < 4) fail($sformatf("only %0d window accesses fell inside the busy run", window_probe_busy));
     check_estimator_results("window acquire seg0");
     if (status[ST_SEED_VALID] && (!status[ST_SEED_LOADED] || !seed_load_seen)) begin
@@ -2059,7 +2059,7 @@ module siaya_cr_tb;
     config_change_busy = 1'b0;
     config_saved_ctrl = '0;
     config_saved_ring = '0;
-    helpers_running = 0;
+    checkers_running = 0;
     window_probe_busy = 0;
     window_probe_done = 0;
 
