@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each worked concrete cases
 through it and reported faults with a failing case. Row R12 was found later,
-by sweeps of the reference model. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
+by sweeps of the reference model. Rows R13 to R15 come from a second review of
+the plan, made in the same way after sign-off. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
 (``tb/siaya_cr_tb.sv``, selected by ``+test=NAME``) or the flow step that covers
 the row.
 
@@ -124,3 +125,53 @@ the row.
        flag is read in the cycle the symbol is in R4.
      - ``test=gaps`` and ``test=workload`` (16APSK acquisition-mode windows),
        and the model's own test from a noise-free start at 28°
+   * - R13
+     - ``rst_n`` cleared the crossing pairs' register ends asynchronously at
+       any moment, while the AXI4-Lite handshake ran on and read them. A
+       response could be lost and the bus hang. The same assertion moved the
+       macros' address and control flops inside their hold window (1.38 ns),
+       which could corrupt the twiddle table, written only at boot. Neither
+       zero-delay simulation nor timing saw it, since an asynchronous
+       assertion has no launch edge.
+     - high
+     - Every ``cr_reset_sync`` samples its port with two flops and no
+       asynchronous clear, one for each port in each clock. The crossing pairs
+       take the AND of both resets synchronized in their own clock. Every
+       clear pin is then driven from a flop, and its effects are timed paths.
+     - ``make reset-paths`` (no path from a reset port to a clear pin in
+       functional mode), ``test=reset_edges`` and ``test=resets``
+   * - R14
+     - The block timed its crossings with the clock pins at one instant, and
+       repaired hold to 50 ps of uncertainty (0.17 ns of hold slack at the
+       fast corner on ``clk`` to ``axil_clk`` paths, run r04). A divider flop
+       at the top delaying ``axil_clk`` by 0.2 ns breaks those paths, and no
+       stated limit told the top what to meet.
+     - high
+     - The interface and the integration notes allow 0.3 ns between the clock
+       pins in either direction, and the constraints add 0.3 ns to the setup
+       and hold uncertainty of every path between the clocks.
+     - sign-off timing of both modes with the added uncertainty (run r06)
+   * - R15
+     - A pass ended while locked left the lock flag high, since without
+       symbols no window closed. The next pass at 500 kHz from the stored F
+       was wrong within about 120 symbols, while ``m_axis_tuser`` could mark
+       up to 16,384 symbols as locked.
+     - high
+     - After max(``ABORT_GAP``, 4) cycles in a row with no valid group in R4,
+       ``cr_lock`` clears the flag, both sums and the count on the free
+       branch.
+     - ``test=passes``: two passes with different offsets, and gaps of one
+       cycle short of the clear and of exactly the clear
+
+Two further cases of the second review did not hold. In the first, the
+estimator's root gate was thought to stop a run's clock once valid ended, so
+that a run would never abort. The gate's enable holds the run's busy flag,
+which stays set until the abort has been clocked in, and ``test=pass_abort``
+(eight spectra, ``ABORT_GAP`` of 1,000, the pass ending 300 samples into the
+fifth spectrum) shows the abort and a clean run after it. In the second, a
+reset of one domain was thought to leave the core's configuration copy apart
+from the registers. The register end announces the configuration once it
+leaves reset and the core end loads it at its first edge out of reset, and
+``test=reset_config`` (16APSK, non-default gains and thresholds, ``rst_n``
+alone, then the same input with no configuration write) shows the copy
+reloaded.

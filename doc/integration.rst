@@ -46,10 +46,18 @@ Clocks and resets
 
 ``axil_clk`` must be ``clk`` divided by two from the same source, with its
 rising edges on every other rising edge of ``clk``. Every crossing inside the
-block is timed as a synchronous path, so the top must balance the two clock
-pins to within the block's skew target (0.6 ns) and declare the clocks as
-related. Both resets are asynchronous and active low; the block synchronizes
-their release itself.
+block is timed as a synchronous path, so the top must declare the clocks as
+related and deliver each ``axil_clk`` rising edge to its pin within 0.3 ns of
+the matching ``clk`` edge at the ``clk`` pin, in either direction, at every
+corner. The block's constraints add these 0.3 ns to the uncertainty of every
+path between the two clocks. The block's own skew target (0.6 ns) covers only
+its trees.
+
+Both resets are active low and may change at any time. The block samples each
+of them with two-stage synchronizers in both clocks, so a reset takes effect
+at the second clock edge after it falls and ends at the second edge after it
+rises. Both clocks must run while either reset is low, and a reset must stay
+low for at least two ``axil_clk`` cycles (33.3 ns).
 
 Timing budgets at the ports
 ---------------------------

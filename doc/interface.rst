@@ -27,15 +27,15 @@ Ports
    * - ``rst_n``
      - in
      - async
-     - core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+     - core reset, active low, sampled by ``clk`` through a two-stage synchronizer, so it takes effect and ends at the second rising ``clk`` edge after it changes
    * - ``axil_clk``
      - in
      -
-     - register clock, 60 MHz, divided outside from the source of ``clk``; its rising edges coincide with every other ``clk`` rising edge
+     - register clock, 60 MHz, divided outside from the source of ``clk``. Its rising edges arrive within 0.3 ns of every other ``clk`` rising edge at the pins.
    * - ``axil_rst_n``
      - in
      - async
-     - register reset, active low, same scheme as ``rst_n``
+     - register reset, active low, sampled by ``axil_clk`` in the same way
    * - ``s_axis_tvalid``
      - in
      - ``clk``
@@ -86,9 +86,16 @@ same latency, so the output has the same pattern of gaps as the input.
 it holds the last group sent, and it is zero after reset. ``m_axis_tuser`` is the
 current lock flag in every cycle, valid or not.
 
-Nothing is taken while the core is in reset. After ``rst_n`` rises, the first
-group taken is the one present at the third rising ``clk`` edge at which
-``rst_n`` is high. ``m_axis_tvalid`` is low during reset.
+Nothing is taken while the core is in reset. The core is in reset from the
+second rising ``clk`` edge at which ``rst_n`` is low, and ``m_axis_tvalid`` is
+low from that edge on. After ``rst_n`` rises, the first group taken is the one
+present at the third rising ``clk`` edge at which ``rst_n`` is high.
+
+``m_axis_tuser`` follows the lock decision of each window (plan.rst, Lock). It
+also falls at the end of a pass: when no group has been taken at ``G``
+consecutive rising edges, with ``G`` = max(``ABORT_GAP``, 4), the flag is low
+from the fifth edge after the last of them, and the next lock window starts
+empty. ``ABORT_GAP`` = 0 keeps the flag and the window through any gap.
 
 Register map
 ------------
@@ -137,7 +144,7 @@ a write changes in the RW registers. A write to a command or window register
      - ``EST_CFG``
      - RW
      - 0x0400_7007
-     - [3:0] ``SPECTRA_M1``: spectra per run minus one (1 to 16). [15:8] ``PEAK_TH``: peak share of the mean bin in 1/16. [31:16] ``ABORT_GAP``: cycles without a valid group that abort a run (0: never).
+     - [3:0] ``SPECTRA_M1``: spectra per run minus one (1 to 16). [15:8] ``PEAK_TH``: peak share of the mean bin in 1/16. [31:16] ``ABORT_GAP``: cycles without a valid group that end a pass. They abort a run that waits for samples and clear the lock flag (0: neither).
    * - 0x018
      - ``F_MANUAL``
      - RW
@@ -250,8 +257,10 @@ n uses groups ``2960 n`` to ``2960 n + 511``. At full rate a spectrum therefore
 completes every 2,960 cycles, and ``SPECTRA`` counts them.
 
 Once a run has its first group, and until its last sample is captured, it
-aborts when no valid group arrives for ``ABORT_GAP`` consecutive cycles. After
-the last sample the run finishes without further input.
+aborts when no valid group arrives for ``ABORT_GAP`` consecutive cycles.
+``EST_BUSY`` then reads 0 from at most 8 ``clk`` cycles after the last of
+them, with or without traffic, and window accesses work again. After the last
+sample the run finishes without further input.
 It then drops its partial spectra, sets ``ABORTED`` and leaves the results of
 the last completed run in place. The contents of the spectrum memory are
 undefined after an abort.
@@ -303,6 +312,15 @@ Reset of one domain alone
 Each reset clears the logic of its own domain, and both ends of every crossing
 between the domains, so no event is lost halfway or appears on its own.
 
+Both resets are sampled through two-stage synchronizers by the clock of each
+domain that they clear. Every flop therefore enters and leaves reset just after
+an edge of its own clock, and the memories' address and control inputs change
+only after clock edges. Both clocks must run while a reset is low, and a reset
+must stay low for at least two ``axil_clk`` cycles. The register domain is in
+reset from the second rising ``axil_clk`` edge at which ``axil_rst_n`` is low
+to the second at which it is high, and every ready and valid output of the
+register port is low in that time.
+
 Core reset alone (``rst_n`` low):
 
 - the NCO (phase P and frequency F), the loop, the lock flag, the estimator and
@@ -311,8 +329,9 @@ Core reset alone (``rst_n`` low):
 - pending ``F_MANUAL`` loads, ``START`` commands and window accesses are dropped
   (a waiting window access answers SLVERR);
 - the registers keep their values and stay accessible;
-- after release the core loads its configuration copy from the registers
-  before the first group is taken.
+- after release the core loads its whole configuration copy from the
+  registers before the first group is taken, so traffic resumes with the
+  programmed modulation, gains and thresholds without a register write.
 
 Register reset alone (``axil_rst_n`` low):
 

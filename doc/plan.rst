@@ -248,6 +248,15 @@ formed. At the end of each window, lock = (256·Scoh > ``LOCK_TH``·Spow), and
 both sums restart. The flag takes its new value 4 cycles after the cycle in
 which the window's last counted symbol is in R4.
 
+A pass ends with the valid input simply stopping, and the next pass can start
+at another offset. The flag must not carry over, so ``cr_lock`` counts the
+cycles in which R4 holds no valid group, on the free branch. With G =
+max(``ABORT_GAP``, 4), at the end of the G-th such cycle in a row the flag, both
+sums and the symbol count clear, and the next counted symbol opens a new
+window. A window that closes in that cycle gives way to the clear. G of 4 or
+more leaves no symbol of the old pass in the detector's own pipeline when the
+clear comes. ``ABORT_GAP`` = 0 turns the clear off.
+
 Coarse estimator
 ----------------
 
@@ -362,7 +371,12 @@ Clocks and resets
        on every other ``clk`` rising edge
 
 The two clocks are related, so every path between them is timed as a
-synchronous path. There is no asynchronous clock and no virtual clock. Data
+synchronous path. There is no asynchronous clock and no virtual clock. The
+divider and the separate routing of ``axil_clk`` at the top make its edges
+arrive up to 0.3 ns before or after the matching ``clk`` edge at the pins.
+The constraints add 0.3 ns to the setup and hold uncertainty of every path
+between the two clocks, in both directions, and the integration notes give the
+same figure as a limit for the top. Data
 between the domains crosses without synchronizers. An event crosses as a
 toggle, which the other side compares with its previous value, so a one-cycle
 pulse of ``clk`` is never missed by ``axil_clk`` and a two-cycle pulse of
@@ -372,31 +386,41 @@ In scan shift the tester drives both clock ports with one 25 MHz clock (40 ns),
 with ``scan_en`` and ``scan_mode`` high. The SDC files are
 ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 
-Four ``cr_reset_sync`` instances release the resets:
+Four ``cr_reset_sync`` instances sample the resets, each port in each clock:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 18 48
 
-   * - reset
-     - clock
+   * - synchronizer
+     - samples
      - clears
-   * - ``rst_n``
-     - ``clk``
+   * - ``u_core_reset_sync``
+     - ``rst_n`` in ``clk``
      - tracking path, estimator, configuration copy
-   * - ``axil_rst_n``
-     - ``axil_clk``
+   * - ``u_axil_reset_sync``
+     - ``axil_rst_n`` in ``axil_clk``
      - registers and the AXI4-Lite handshake
-   * - ``rst_n`` and ``axil_rst_n``
-     - ``clk``
-     - core ends of the crossing pairs
-   * - ``rst_n`` and ``axil_rst_n``
-     - ``axil_clk``
-     - register ends of the crossing pairs
+   * - ``u_core_reset_axil_sync``
+     - ``rst_n`` in ``axil_clk``
+     - register ends of the crossing pairs, with ``u_axil_reset_sync``
+   * - ``u_axil_reset_core_sync``
+     - ``axil_rst_n`` in ``clk``
+     - core ends of the crossing pairs, with ``u_core_reset_sync``
 
-Each is asserted asynchronously and released after two edges of its clock. In
-``scan_mode`` the synchronizers are bypassed so that the tester controls reset.
-What a reset of each domain alone does is stated in interface.rst.
+Each is two flops with no asynchronous clear, so a reset takes effect and ends
+at the second edge of the sampling clock after the port changes. The flops'
+clear pins are driven only by these flops (through an AND for the crossing
+pairs), so a clear lands just after a clock edge and reaches the running logic
+of the other domain, and the memories' address and control pins, as a timed
+path. An asynchronous clear would change flops at any moment, which no timing
+check covers: the handshake that reads the register end of a crossing could
+catch a changing value, and a macro could see its address move inside its hold
+window (1.38 ns at the slow corner). Both clocks must therefore run while a
+reset is low. The AND of two synchronized resets of one clock falls only when
+one of them falls, so it gives no false clear. In ``scan_mode`` the
+synchronizers are bypassed so that the tester controls reset. What a reset of
+each domain alone does is stated in interface.rst.
 
 Clock gating and idle power
 ---------------------------
@@ -424,7 +448,9 @@ the root:
 
 Each enable is a flop on the free branch (``cr_gate_ctrl``) that ORs its
 wake-up terms, so no branch waits for an event that only its own clock could
-see. The gate latches its enable up to the tree's insertion delay before the
+see. The estimator's run-in-progress term is ``est_ctrl``'s busy flag itself,
+set from the cycle a run starts until its completion or abort has been
+clocked in, so the gap count that aborts a run never stops with its clock. The gate latches its enable up to the tree's insertion delay before the
 root edge, so nothing sits between the flop and the gate. The input registers,
 the valid pipeline, ``cr_lock``, the core side of the crossings, the gate
 enables and the reset synchronizers stay on the free branch. In the
@@ -597,6 +623,9 @@ RTL freeze
 The RTL is frozen at commit 3c04bf2, after the first full pass through layout
 and sign-off (runs r03 and r04) asked for no further change. Later RTL changes
 need a reason from a report, a review or a failing test, named in the commit.
+A second review of the plan led to two, rows R13 and R15 in design_review.rst:
+reset assertion through the synchronizers, and the lock flag's clear at the end
+of a pass. The outline below did not change.
 
 On the frozen netlist, 52% utilization at 1.5:1 gives this outline (run r01):
 
