@@ -253,9 +253,9 @@ at another offset. The flag must not carry over, so ``cr_lock`` counts the
 cycles in which R4 holds no valid group, on the free branch. With G =
 max(``ABORT_GAP``, 4), at the end of the G-th such cycle in a row the flag, both
 sums and the symbol count clear, and the next counted symbol opens a new
-window. A window that closes in that cycle gives way to the clear. G of 4 or
-more leaves no symbol of the old pass in the detector's own pipeline when the
-clear comes. ``ABORT_GAP`` = 0 turns the clear off.
+window. G of 4 or more leaves no symbol of the old pass in the
+detector's own pipeline when the clear comes. The count stops at G, so an idle
+block does not keep toggling it. ``ABORT_GAP`` = 0 turns the clear off.
 
 Coarse estimator
 ----------------

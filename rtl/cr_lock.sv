@@ -10,6 +10,7 @@ module cr_lock
   input  logic               ring_outer,         // lane 0 R5
   input  logic [7:0]         lock_threshold,
   input  logic [3:0]         lock_window,
+  input  logic [15:0]        abort_gap,
   output logic               lock
 );
 
@@ -22,6 +23,7 @@ module cr_lock
   localparam int COUNT_W = 15;
   localparam int MARGIN_W = SUM_W + 10;
   localparam logic [3:0] WINDOW_MIN = 4'd4;
+  localparam logic [15:0] GAP_MIN = 16'd4;
 
   logic signed [SYM_W-1:0] y_i;
   logic signed [SYM_W-1:0] y_q;
@@ -33,6 +35,26 @@ module cr_lock
   logic power_valid;       // a and b held
   logic square_valid;      // squares held, symbol counted
   logic window_done;       // sums hold a whole window
+
+  // END OF PASS
+  // A pass ends with the input simply stopping, so the flag and the window clear after a gap of
+  // max(abort_gap, 4) cycles in R4. The count stops once it is reached, to keep the idle branch quiet.
+  logic [15:0] gap_limit;
+  logic [15:0] gap_count;
+  logic        pass_end;
+
+  assign gap_limit = (abort_gap < GAP_MIN) ? GAP_MIN : abort_gap;
+  assign pass_end = (abort_gap != 16'd0) & ~symbol_valid & (gap_count == gap_limit - 16'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count <= '0;
+    end else if (symbol_valid) begin
+      gap_count <= '0;
+    end else if (gap_count < gap_limit) begin
+      gap_count <= gap_count + 16'd1;
+    end
+  end
 
   // DATA REGISTER GATE
   logic data_enable;
@@ -102,7 +124,9 @@ module cr_lock
       window_done <= 1'b0;
     end else begin
       window_done <= square_valid & window_last;
-      if (square_valid) begin
+      if (pass_end) begin
+        window_count <= '0;
+      end else if (square_valid) begin
         window_count <= window_last ? '0 : window_count + 1'b1;
       end
     end
@@ -116,7 +140,7 @@ module cr_lock
   logic signed [SUM_W-1:0] coherence_base;
   logic [SUM_W-1:0]        power_base;
 
-  assign sum_enable = square_valid | window_done;
+  assign sum_enable = square_valid | window_done | pass_end;
 
   cr_clock_gate u_sum_gate (
     .clk         (clk),
@@ -131,6 +155,9 @@ module cr_lock
 
   always_ff @(posedge clk_sum or negedge rst_n) begin
     if (!rst_n) begin
+      coherence_sum <= '0;
+      power_sum <= '0;
+    end else if (pass_end) begin
       coherence_sum <= '0;
       power_sum <= '0;
     end else if (square_valid) begin
@@ -151,6 +178,8 @@ module cr_lock
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lock <= 1'b0;
+    end else if (pass_end) begin
       lock <= 1'b0;
     end else if (window_done) begin
       lock <= coherence_scaled > power_scaled;

@@ -383,8 +383,7 @@ module cr_regs
   end
 
   // REGISTER GATE ENABLES
-  // Each enable is a decode of the held write, so it settles early in the cycle. No core signal
-  // enters an enable, because core_rst_n falls asynchronously.
+  // Each enable is a decode of the held write, so it settles early in the cycle
   logic ctrl_enable;
   logic loop_gain_enable;
   logic ring_enable;

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges.
+// Reset synchronizer: the port is sampled by two flops, so the reset both takes effect and ends at a clock edge.
 module cr_reset_sync (
   input  logic clk,
   input  logic rst_in_n,      // asynchronous, active low
@@ -9,14 +9,10 @@ module cr_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // No asynchronous clear: a clear at an arbitrary moment would reach running logic and the macros untimed
+  always_ff @(posedge clk) begin
+    stage1 <= rst_in_n;
+    stage2 <= stage1;
   end
 
   // The tester drives reset directly in scan mode

@@ -18,6 +18,7 @@ module cr_track
   input  logic [19:0]         ring_threshold,
   input  logic [7:0]          lock_threshold,
   input  logic [3:0]          lock_window,
+  input  logic [15:0]         abort_gap,
   input  logic                f_load,
   input  logic [31:0]         f_load_value,
   input  logic                seed_load,
@@ -109,6 +110,7 @@ module cr_track
     .ring_outer     (ring_outer[0]),
     .lock_threshold (lock_threshold),
     .lock_window    (lock_window),
+    .abort_gap      (abort_gap),
     .lock           (lock)
   );
 

@@ -44,13 +44,13 @@ module siaya_cr
 );
 
   // RESETS
+  // Each port is sampled in each clock. A crossing pair's two ends take the AND of both resets in their own clock.
   logic core_rst_n;          // core domain
   logic axil_side_rst_n;     // register domain
-  logic pair_rst_raw_n;      // either reset, for both ends of every crossing pair
+  logic axil_in_core_rst_n;  // axil_rst_n sampled by clk
+  logic core_in_axil_rst_n;  // rst_n sampled by axil_clk
   logic pair_core_rst_n;
   logic pair_axil_rst_n;
-
-  assign pair_rst_raw_n = rst_n & axil_rst_n;
 
   cr_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -66,19 +66,22 @@ module siaya_cr
     .rst_out_n (axil_side_rst_n)
   );
 
-  cr_reset_sync u_pair_core_reset_sync (
+  cr_reset_sync u_axil_reset_core_sync (
     .clk       (clk),
-    .rst_in_n  (pair_rst_raw_n),
+    .rst_in_n  (axil_rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (pair_core_rst_n)
+    .rst_out_n (axil_in_core_rst_n)
   );
 
-  cr_reset_sync u_pair_axil_reset_sync (
+  cr_reset_sync u_core_reset_axil_sync (
     .clk       (axil_clk),
-    .rst_in_n  (pair_rst_raw_n),
+    .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (pair_axil_rst_n)
+    .rst_out_n (core_in_axil_rst_n)
   );
+
+  assign pair_core_rst_n = core_rst_n & axil_in_core_rst_n;
+  assign pair_axil_rst_n = axil_side_rst_n & core_in_axil_rst_n;
 
   // REGISTER FILE, AXI SIDE
   logic        reg_loop_enable;
@@ -323,6 +326,7 @@ module siaya_cr
     .ring_threshold    (cfg_ring_threshold),
     .lock_threshold    (cfg_lock_threshold),
     .lock_window       (cfg_lock_window),
+    .abort_gap         (cfg_abort_gap),
     .f_load            (f_load_pending),
     .f_load_value      (f_load_value),
     .seed_load         (seed_load_pending),
