@@ -219,6 +219,7 @@ class TrackResult:
 
 
 LOCK_LATENCY = 4  # a window closed by the symbol in R4 in cycle n sets the flag from cycle n + 4
+GAP_MIN = 4       # shortest gap in R4 that ends a pass
 
 
 class TrackingPath:
@@ -231,6 +232,7 @@ class TrackingPath:
         self.stages = [None] * self.STAGES
         self.lock = LockDetector()
         self.flag_pipe = [0] * LOCK_LATENCY  # lock flag after each of the last cycles
+        self.gap = 0  # cycles in a row without a group in R4, stopped at the limit
         self.cycle = 0
         self.log = TrackResult()
 
@@ -294,10 +296,25 @@ class TrackingPath:
             self.log.lock_cycles.append(self.cycle)
         self.flag_pipe = self.flag_pipe[1:] + [self.lock.locked]
 
+        # end of a pass: after max(ABORT_GAP, 4) cycles in a row without a group in R4
+        limit = max(self.config.abort_gap, GAP_MIN)
+        if held is not None:
+            self.gap = 0
+        else:
+            if self.config.abort_gap and self.gap == limit - 1:
+                self.end_pass()
+            if self.gap < limit:
+                self.gap += 1
+
         self.log.phase.append(self.phase)
         self.log.frequency.append(self.frequency)
         self.log.lock.append(self.lock.locked)
         self.cycle += 1
+
+    def end_pass(self):
+        """Clears the lock flag, both sums and the count, as a gap of ABORT_GAP cycles does."""
+        self.lock = LockDetector()
+        self.flag_pipe = [0] * LOCK_LATENCY
 
     def drain(self):
         while any(stage is not None for stage in self.stages):

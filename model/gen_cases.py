@@ -15,6 +15,10 @@ from cr_model import APSK16, LANES, OQPSK, QPSK, Config
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 HEADER = "// model/gen_cases.py"
 IDLE_TAIL = 16
+# Longest pause that the bench leaves between the input of two segments without the flag
+# that a pass ends between them
+PAUSE_MAX = 600
+PASS_ENDS = 4
 BIN_HZ = model.SYMBOL_RATE / (4 * LANES * model.FFT_POINTS)
 ONE_BIN = model.SEED_STEP
 QUARTER_TURN = 1 << 30
@@ -81,6 +85,7 @@ class Bench:
         self.completed = None
         self.segments = []
         self.notes = []
+        self.lock_unknown = False
         self.seed_loaded = False
 
     def writes(self, config, frequency, start):
@@ -93,10 +98,36 @@ class Bench:
             writes.append((model.EST_CMD, 1))
         return writes
 
-    def segment(self, valid, tdata, config, frequency=None, start=False, stream=True, lock=True, wait=True):
+    def pass_ends(self, valid, config, new_pass):
+        """Whether a pass may end between the previous segment and this one. The bench then waits
+        for ABORT_GAP cycles before the input, so that the lock detector surely clears."""
+        if not self.segments:
+            return False
+        previous = self.segments[-1]
+        tail = len(previous.valid) - int(np.flatnonzero(previous.valid)[-1]) - 1 if previous.valid.any() else 0
+        lead = int(np.argmax(valid)) if valid.any() else len(valid)
+        limits = [max(gap, model.GAP_MIN) for gap in (self.path.config.abort_gap, config.abort_gap) if gap]
+        long_pause = previous.estimate is not None or previous.spectrum is not None or previous.flags & 1
+        may_clear = new_pass or long_pause or any(limit <= tail + PAUSE_MAX + lead for limit in limits)
+        if may_clear and not config.abort_gap:
+            # Either outcome may follow, so the lock stays unknown until a pass surely ends
+            self.lock_unknown = True
+            return False
+        if may_clear:
+            self.lock_unknown = False
+        return may_clear
+
+    def segment(self, valid, tdata, config, frequency=None, start=False, stream=True, lock=True, wait=True,
+                new_pass=False):
+        pass_ends = self.pass_ends(valid, config, new_pass)
+        if self.lock_unknown and (lock or (stream and config.apsk)):
+            raise ValueError(f"{self.name}: the lock flag is unknown after a pause with ABORT_GAP at 0")
         writes = self.writes(config, frequency, start)
         self.seed_loaded = False
         self.path.configure(config)
+        if pass_ends:
+            self.path.end_pass()
+            self.path.gap = max(config.abort_gap, model.GAP_MIN)
         if frequency is not None:
             self.path.load_frequency(frequency)
         before = copy.deepcopy(self.path)
@@ -124,6 +155,8 @@ class Bench:
             spectrum = [int(value) for value in estimate.accumulated]
         if start and wait:
             flags |= 1
+        if pass_ends:
+            flags |= PASS_ENDS
 
         self.segments.append(Segment(
             valid=valid, tdata=tdata, writes=writes,
@@ -396,6 +429,36 @@ def seedlock():
     return bench
 
 
+def passes():
+    bench = Bench("passes")
+    offset = 1.3e6
+    gap = 300
+    source = signals.Source(QPSK, seed=901, es_n0_db=10, offset_hz=offset, phase=0.4)
+    config = Config(loop_enable=1, modulation=QPSK, abort_gap=gap, **GAINS)
+    valid = full_rate(6000)
+    tdata, _ = modulated(source, valid)
+    result, _ = bench.segment(valid, tdata, config, frequency=model.frequency_word(offset + 6e3))
+    bench.notes.append(f"pass 1: lock {flags_text(result.lock_flags)}")
+
+    # The next pass comes 500 kHz away from the F that the first one left, and the flag must start low
+    offset += 500e3
+    source.retune(offset)
+    source.phase += 2.0
+    valid = full_rate(3000)
+    tdata, _ = modulated(source, valid)
+    result, _ = bench.segment(valid, tdata, config, new_pass=True)
+    bench.notes.append(f"pass 2: lock {flags_text(result.lock_flags)}")
+
+    # With F set near the carrier the loop locks. A gap one cycle short of ABORT_GAP keeps the flag,
+    # and a gap of exactly ABORT_GAP clears it and restarts the window.
+    source.phase += 1.0
+    valid = pattern(5000, gap - 1, 3000, gap, 3000)
+    tdata, _ = modulated(source, valid)
+    result, _ = bench.segment(valid, tdata, config, frequency=model.frequency_word(offset + 6e3))
+    bench.notes.append(f"pass 3: lock {flags_text(result.lock_flags)}")
+    return bench
+
+
 CASES = {
     "workload": workload,
     "qpsk": qpsk,
@@ -405,6 +468,7 @@ CASES = {
     "lowsnr": lowsnr,
     "est_edges": est_edges,
     "seedlock": seedlock,
+    "passes": passes,
 }
 
 

@@ -211,6 +211,29 @@ def test_lock_flag_on_points_and_off_at_45_degrees():
         assert detector.locked == expected
 
 
+def lock_after_gap(gap_cycles, abort_gap=64):
+    config = Config(lock_win=4, abort_gap=abort_gap)
+    path = model.TrackingPath(config)
+    real, imag = signals.quantize(signals.constellation(QPSK))
+    point = ([int(value) for value in real[:1]] * LANES, [int(value) for value in imag[:1]] * LANES)
+    for _ in range(40):
+        path.step(True, *point)
+    locked_before = path.lock.locked
+    for _ in range(gap_cycles):
+        path.step(False)
+    return locked_before, path.lock.locked, path.lock.count
+
+
+def test_lock_clears_after_exactly_abort_gap_cycles_in_r4():
+    # 40 groups fill two windows of 16 and leave 8 in R0 to R4 and in the count
+    assert lock_after_gap(64 + 3) == (1, 1, 8)
+    assert lock_after_gap(64 + 4) == (1, 0, 0)
+    assert lock_after_gap(200, abort_gap=0) == (1, 1, 8)
+    # values under 4 act as 4
+    assert lock_after_gap(4 + 3, abort_gap=1)[1:] == (1, 8)
+    assert lock_after_gap(4 + 4, abort_gap=1)[1:] == (0, 0)
+
+
 # FFT
 
 def test_fft_bin_centred_tone():
