@@ -401,10 +401,10 @@ Four ``cr_reset_sync`` instances sample the resets, each port in each clock:
    * - ``u_axil_reset_sync``
      - ``axil_rst_n`` in ``axil_clk``
      - registers and the AXI4-Lite handshake
-   * - ``u_core_reset_axil_sync``
+   * - ``u_pair_axil_reset_sync``
      - ``rst_n`` in ``axil_clk``
      - register ends of the crossing pairs, with ``u_axil_reset_sync``
-   * - ``u_axil_reset_core_sync``
+   * - ``u_pair_core_reset_sync``
      - ``axil_rst_n`` in ``clk``
      - core ends of the crossing pairs, with ``u_core_reset_sync``
 

@@ -66,14 +66,14 @@ module siaya_cr
     .rst_out_n (axil_side_rst_n)
   );
 
-  cr_reset_sync u_axil_reset_core_sync (
+  cr_reset_sync u_pair_core_reset_sync (
     .clk       (clk),
     .rst_in_n  (axil_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (axil_in_core_rst_n)
   );
 
-  cr_reset_sync u_core_reset_axil_sync (
+  cr_reset_sync u_pair_axil_reset_sync (
     .clk       (axil_clk),
     .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
