@@ -10,6 +10,14 @@ create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The top may deliver axil_clk up to 0.3 ns before or after clk at the pins (the divider and its own
+# routing), so paths between the clocks carry that on top of the uncertainty of each, both ways.
+set pin_arrival_spread 0.3
+foreach {launch capture} {clk axil_clk axil_clk clk} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {0.25 + $pin_arrival_spread}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {0.05 + $pin_arrival_spread}]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -77,14 +85,14 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
 
 # RESET SYNCHRONIZERS
-# In functional mode rst_n reaches only cr_reset_sync flops (core and pair), which it clears asynchronously
-# and whose second stage absorbs a release near the clock edge. The bound of one core period keeps the net
-# short and its release at the synchronizers within one clk cycle.
+# In functional mode rst_n reaches only the first stage of two cr_reset_sync chains (clk and axil_clk), whose
+# second stage absorbs a change near the clock edge. The bound of one core period keeps the net short and
+# its arrival at the chains within one clk cycle.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
-# axil_rst_n reaches only cr_reset_sync flops (register side and pair), as rst_n does, and is bounded by one
+# axil_rst_n reaches only the first stage of its two chains, as rst_n does, and is bounded by one
 # axil_clk period for the same reason.
 set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
 
-# Both resets release asynchronously into the synchronizers, so removal at the first stage is no check
+# Both resets change at any time into the synchronizers, so hold at the first stage is no check
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -9,6 +9,13 @@ create_clock -name axil_clk -period $shift_period [get_ports axil_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The two clock pins have their own routes at the top, as in functional mode, and may arrive 0.3 ns apart
+set pin_arrival_spread 0.3
+foreach {launch capture} {clk axil_clk axil_clk clk} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {0.25 + $pin_arrival_spread}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {0.05 + $pin_arrival_spread}]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -47,7 +47,7 @@ reason = "scan_mode bypasses every cr_reset_sync, so the tester drives the flops
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-flop cr_reset_sync in each domain and in the crossing pairs"
+reason = "sampled by a two-flop cr_reset_sync with no asynchronous clear in each clock, so it takes effect and ends at a clock edge"
 
 # LOCKUP LATCHES
 [[allow]]
