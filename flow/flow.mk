@@ -116,6 +116,29 @@ clock-report-selftest: $(CLOCK_LAYOUT)
 	    echo "clock-report-selftest: FAIL, the report ended with $$status and no miss at 10 ps"; exit 1; \
 	fi
 
+# RESET PATHS
+# No reset port may reach a clear pin in functional mode, only the first stages of its synchronizers
+RESET_NETLIST ?= $(PNR_DIR)/2_place.v
+RESET_SELFTEST = $(BUILD)/reset_paths
+
+.PHONY: reset-paths reset-paths-selftest
+reset-paths: $(RESET_NETLIST)
+	@$(PNR_ENV) RESET_NETLIST=$(RESET_NETLIST) $(PNR) scripts/reset_paths.tcl > $(BUILD)/reset_paths.log 2>&1 \
+	  || { grep -E '^(FAIL|RESET|FLOW)' $(BUILD)/reset_paths.log; exit 1; }
+	@grep -E '^(rst_n|axil_rst_n|RESET)' $(BUILD)/reset_paths.log
+
+# A copy whose core synchronizer is cleared from rst_n must be rejected with exit 1
+reset-paths-selftest: $(RESET_NETLIST)
+	@mkdir -p $(RESET_SELFTEST)
+	@python3 scripts/netlist_fault.py $(RESET_NETLIST) $(RESET_SELFTEST)/reset-async.v reset-async
+	@status=0; $(PNR_ENV) RESET_NETLIST=$(RESET_SELFTEST)/reset-async.v $(PNR) scripts/reset_paths.tcl \
+	  > $(RESET_SELFTEST)/reset-async.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL rst_n reaches clear pin u_core_reset_sync' $(RESET_SELFTEST)/reset-async.log; then \
+	    echo "reset-paths-selftest: PASS, the check rejected the copy: $$(grep -m 1 '^FAIL rst_n' $(RESET_SELFTEST)/reset-async.log)"; \
+	else \
+	    echo "reset-paths-selftest: FAIL, the check ended with $$status on the copy, naming no clear pin of u_core_reset_sync"; exit 1; \
+	fi
+
 floorplan-check: $(PNR_DIR)/2_place.odb
 	@$(PNR_ENV) CHECK_LAYOUT=$(PNR_DIR)/2_place.odb $(PNR) scripts/check_floorplan.tcl
 

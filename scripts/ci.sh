@@ -33,11 +33,12 @@ signoff_step() {
 }
 
 step model python3 -m pytest -q model
-step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants
+step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
 step synthesis make synth
 step cells bash -c 'make check-cells && make check-cells-selftest'
 step placement make floorplan place
 step floorplan make floorplan-check
+step resets bash -c 'make reset-paths && make reset-paths-selftest'
 step equivalence make equiv-place
 step early signoff_step build/signoff/ci_early --early build/pnr/2_place.def
 

@@ -34,7 +34,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("fault", choices=["swap-links", "tie-scd", "tie-sce", "reset-off"])
+    parser.add_argument("fault", choices=["swap-links", "tie-scd", "tie-sce", "reset-off", "reset-async"])
     parser.add_argument("--port", default="s_axil_bvalid", help="reset-off: the output whose flop loses its reset")
     args = parser.parse_args()
 
@@ -58,6 +58,14 @@ def main():
         flop = chains[3]["flops"][200]
         text = set_pin(text, flop, "SCE", "1'b0")
         what = f"SCE of {flop} (chain 3, flop 200) tied low"
+    elif args.fault == "reset-async":
+        # The core's synchronizer output flop cleared straight from the port, as before reset sampling
+        flops = [inst for inst, (cell, pins) in netlist.cells.items()
+                 if "u_core_reset_sync" in inst and "stage2" in inst and "RESET_B" in pins]
+        if len(flops) != 1:
+            raise Unreadable("no single second stage of u_core_reset_sync with a RESET_B pin")
+        text = set_pin(text, flops[0], "RESET_B", "rst_n")
+        what = f"RESET_B of {flops[0]} driven from rst_n"
     else:
         drivers = [inst for inst, (cell, pins) in netlist.cells.items()
                    if pins.get("Q") == args.port and "RESET_B" in pins]
