@@ -57,3 +57,9 @@ set_input_delay {*}$bus_outside -min 0.0 $bus_inputs
 set_input_delay {*}$bus_outside -max $tester_budget $bus_inputs
 set_output_delay {*}$bus_outside -min 0.0 $bus_outputs
 set_output_delay {*}$bus_outside -max $tester_budget $bus_outputs
+
+# RESET SYNCHRONIZERS
+# In shift the first stages take their scan input, so the reset ports' path to their D pins is never
+# captured. The pair synchronizers sample the other clock's reset port, where the 0.35 ns of hold
+# uncertainty between the clocks would otherwise ask for delay on a path that shift does not use.
+set_false_path -hold -from [get_ports {rst_n axil_rst_n}] -to [get_pins {*reset_sync.stage1*/D}]
