@@ -45,6 +45,7 @@ set utilization_tolerance 0.03        ;# covers repair buffers at placement
 set core_aspect 1.5                  ;# width over height
 set core_margin_x 10.08              ;# 21 sites
 set core_margin_y 11.34              ;# 3 rows
+set frozen_core {1764.00 1175.58}    ;# width and height at RTL freeze, 3675 sites by 311 rows
 set site_name CoreSite
 set macro_halo 20.0
 set macro_spacing 20.0               ;# neighbours share one halo

@@ -40,8 +40,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / $unit}]
 set row_height [expr {[$site getHeight] / $unit}]
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {round(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+set derived_width [expr {round(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
+set derived_height [expr {round($derived_width / $core_aspect / $row_height) * $row_height}]
+
+# The outline was fixed at RTL freeze from this derivation, and later RTL changes keep it
+lassign $frozen_core core_width core_height
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -55,6 +58,7 @@ puts [format "  standard cells with scan flops  %10.0f um2" $cell_area]
 puts [format "  of which estimator              %10.0f um2" $estimator_cell_area]
 puts [format "  macros                          %10.0f um2" $macro_area]
 puts [format "  core at %.2f utilization         %10.0f um2" $target_utilization $core_target]
+puts [format "  derived core %.2f x %.2f um, frozen core kept" $derived_width $derived_height]
 puts [format "  core %.2f x %.2f um (aspect %.3f), utilization %.4f" $core_width $core_height [expr {$core_width / $core_height}] $utilization]
 puts [format "  die %.2f x %.2f um" $die_width $die_height]
 
