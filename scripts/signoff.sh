@@ -41,6 +41,7 @@ step cells make check-cells CHECK_NETLISTS="build/synth/siaya_cr.v build/pnr/2_p
 step cells-selftest make check-cells-selftest
 step equivalence make equiv-final
 step floorplan make floorplan-check
+step reset-paths bash -c "make reset-paths RESET_NETLIST=$final && make reset-paths-selftest RESET_NETLIST=$final"
 step clocks make clock-report
 step scan-shift make scan-shift NETLIST=$final
 step reset-x make xcheck NETLIST=$final
