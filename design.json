@@ -64,15 +64,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=qpsk",
+      "+test=qpsk,passes",
       "+test=oqpsk",
-      "+test=gaps",
+      "+test=gaps,reset_config",
       "+test=acquire",
       "+test=lowsnr",
-      "+test=est_edges",
+      "+test=est_edges,pass_abort",
       "+test=seedlock",
       "+test=regs",
-      "+test=resets",
+      "+test=resets,reset_edges",
       "+test=window",
       "+test=idle"
     ]

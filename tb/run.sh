@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 build=${TB_BUILD:-/var/cache/siaya_cr/tb_build}
 period=${PERIOD_NS:-8.333}
-tests=${TESTS:-"workload qpsk oqpsk gaps acquire lowsnr est_edges seedlock regs resets window idle"}
+tests=${TESTS:-"workload qpsk oqpsk gaps acquire lowsnr est_edges seedlock regs resets window idle pass_abort reset_edges reset_config passes"}
 mkdir -p "$build/logs"
 
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module siaya_cr_tb \
@@ -24,10 +24,10 @@ for test in $tests; do
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
-    printf 'PASS  %-10s %6d ms\n' "$test" "$milliseconds"
+    printf 'PASS  %-12s %6d ms\n' "$test" "$milliseconds"
   else
     failed=$((failed + 1))
-    printf 'FAIL  %-10s %6d ms  %s\n' "$test" "$milliseconds" "$log"
+    printf 'FAIL  %-12s %6d ms  %s\n' "$test" "$milliseconds" "$log"
     grep -m 5 -E 'ERROR|BENCH FAIL' "$log" | sed 's/^/      /'
   fi
   grep '^FIGURE' "$log" | sed 's/^/      /'

@@ -16,6 +16,7 @@ module siaya_cr_tb;
   localparam longint SEED_STEP = 64'd1 << 19;   // one bin in the frequency word, 2^21 / LANES
   localparam int RUN_CYCLES_MAX = 512 + 9 * 272 + 512 + 512;   // one-spectrum run at full rate, capture to done
   localparam int CONTINUOUS_HOLD = 16000;
+  localparam int PAUSE_MAX = 600;         // clk cycles between segments that keep one pass
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -126,7 +127,10 @@ module siaya_cr_tb;
   );
 
   // RUN STATE
-  string   test_name;
+  string   test_list;      // tests named by +test=, separated by commas
+  string   test_name;      // the one now running
+  int      list_start;
+  int      tests_done;
   int      error_count;
   bit      checks_on;
   longint  watchdog_cycles;
@@ -216,14 +220,31 @@ module siaya_cr_tb;
   bit          taken_ring [0:15];   // group taken at clk edge n, at n mod 16
   int          reset_high_edges;    // consecutive clk edges with rst_n high
   longint      groups_taken;
+  longint      play_first_edge;     // clk edge that takes the first word of the last input played
+  longint      play_last_edge;
 
   // RESET REQUESTS
-  // A request names the first clk edge after which it may act; resets change only at drive points.
+  // A request names the first clk edge after which it may act. A reset changes at the drive
+  // point, or with before_edge set at the clk falling edge just before an axil_clk edge.
   longint      core_reset_at;
   logic        core_reset_level;
+  bit          core_reset_before_edge;
+  longint      core_reset_changed_cycle;
   longint      axil_reset_at;
   logic        axil_reset_level;
-  longint      axil_release_axil_cycle;
+  bit          axil_reset_before_edge;
+  longint      axil_reset_changed_cycle;
+
+  // RESET STATE AT THE PORTS
+  int          core_low_edges;        // consecutive clk edges with rst_n low
+  int          core_axil_low_edges;   // consecutive axil_clk edges with rst_n low
+  longint      core_fall_axil_edge;   // first axil_clk edge of the last rst_n pulse
+  longint      core_rise_axil_edge;   // first axil_clk edge with rst_n high after it
+  int          axil_low_edges;
+  int          axil_high_edges;
+  bit          axil_port_reset;       // register domain in reset
+  longint      axil_reset_count;      // times the register domain entered reset
+  longint      axil_release_axil_cycle;   // last axil_clk edge with axil_rst_n low
 
   // STREAM MONITOR STATE
   logic [STREAM_W-1:0] last_output;
@@ -247,6 +268,11 @@ module siaya_cr_tb;
   bit          lock_expect_known [0:LOCK_MAX-1];
   bit          lock_expect_value [0:LOCK_MAX-1];
   bit          lock_seen_high;
+  longint      gap_run;             // output cycles without a valid group
+  bit          gap_cleared;         // the pass end of this gap has been applied
+  bit          gap_unknown;         // ABORT_GAP changed in this gap, so its pass end is not known
+  bit          lock_windows_lost;   // window bounds unknown until the next known pass end or reset
+  longint      gap_limit_changed;   // cycle from which the core holds the current ABORT_GAP
 
   // REGISTER SHADOWS
   logic [31:0] ctrl_shadow;
@@ -291,11 +317,21 @@ module siaya_cr_tb;
   bit          segment_starts_run;   // the segment's registers hold a START
   logic [31:0] segment_f_start;      // F_CURRENT once the segment's registers are written
   logic [31:0] segment_status_start;
+  logic [31:0] segment_status_end;     // STATUS right after the segment's input
+  int          previous_pass_gap;      // pass gap when the last segment's input ended
   bit          config_change_busy;
   logic [31:0] config_saved_ctrl;
   logic [31:0] config_saved_ring;
   int          window_probe_busy;
   int          window_probe_done;
+  int          pass_end_reads;      // STATUS reads after the end of a pass
+  int          pass_clears_in_input;   // lock clears seen while a case input plays
+
+  // BACKGROUND REGISTER TRAFFIC
+  bit          traffic_on;
+  bit          traffic_pause;
+  int          traffic_running;
+  int          status_in_reset_reads;
 
   function automatic void fail(input string message);
     error_count++;
@@ -315,12 +351,52 @@ module siaya_cr_tb;
   endtask
 
   task automatic clear_shadows();
+    if (est_cfg_shadow[31:16] != EST_CFG_RESET[31:16]) begin
+      change_pass_gap(EST_CFG_RESET[31:16]);
+      gap_limit_changed = cycle + 8;
+    end
     ctrl_shadow = 32'h0;
     loop_gain_shadow = LOOP_GAIN_RESET;
     ring_shadow = RING_RESET;
     lock_cfg_shadow = LOCK_CFG_RESET;
     est_cfg_shadow = EST_CFG_RESET;
     f_manual_shadow = 32'h0;
+  endtask
+
+  // Idle cycles that end a pass, 0 when ABORT_GAP turns the clear off
+  function automatic int gap_limit(input logic [15:0] abort_gap);
+    if (abort_gap == 0) return 0;
+    return abort_gap < 4 ? 4 : int'(abort_gap);
+  endfunction
+
+  function automatic int pass_gap();
+    return gap_limit(est_cfg_shadow[31:16]);
+  endfunction
+
+  // The interface leaves open when a gap ends a pass if ABORT_GAP changes during it. Unless
+  // the count is far from both limits, the flag is left unchecked from then on.
+  task automatic change_pass_gap(input logic [15:0] abort_gap);
+    longint old_limit;
+    longint new_limit;
+    old_limit = longint'(pass_gap());
+    new_limit = longint'(gap_limit(abort_gap));
+    if (gap_cleared || gap_run == 0 || (old_limit == 0 && new_limit == 0)) return;
+    if ((old_limit == 0 && gap_run >= 4) || (old_limit != 0 && gap_run + 8 >= old_limit) ||
+        (new_limit != 0 && gap_run + 8 >= new_limit)) begin
+      gap_unknown = 1'b1;
+      lock_known = 1'b0;
+    end
+  endtask
+
+  // Flag low and window empty from now on
+  task automatic known_pass_end(input longint from);
+    gap_cleared = 1'b1;
+    gap_unknown = 1'b0;
+    lock_windows_lost = 1'b0;
+    lock_known = 1'b1;
+    lock_value = 1'b0;
+    lock_symbols = 0;
+    lock_from = from;
   endtask
 
   function automatic int lock_window_size();
@@ -331,22 +407,37 @@ module siaya_cr_tb;
   endfunction
 
   // STREAM CHECKS
+  // The core is in reset from the second clk edge with rst_n low. Before that edge the
+  // stream runs as usual, and from it on valid, data and lock flag are all zero.
   task automatic check_stream();
     logic expected_valid;
     logic signed [9:0] lane_i;
     logic signed [9:0] lane_q;
     int   power;
+    int   limit;
 
-    expected_valid = taken_ring[int'((cycle + 16 - LATENCY) % 16)];
-    if (rst_n !== 1'b1) expected_valid = 1'b0;
+    if (core_low_edges >= 2) begin
+      last_output = '0;
+      clear_lock_state();
+      gap_run = 0;
+      gap_cleared = 1'b1;
+      gap_unknown = 1'b0;
+      lock_windows_lost = 1'b0;
+    end
+
+    expected_valid = core_low_edges >= 2 ? 1'b0 : taken_ring[int'((cycle + 16 - LATENCY) % 16)];
     if (m_axis_tvalid !== expected_valid) begin
-      fail($sformatf("m_axis_tvalid is %b, expected %b (group taken at edge %0d)",
-                     m_axis_tvalid, expected_valid, cycle - LATENCY));
+      fail($sformatf("m_axis_tvalid is %b, expected %b (group taken at edge %0d, %0d edges with rst_n low)",
+                     m_axis_tvalid, expected_valid, cycle - LATENCY, core_low_edges));
     end
     if ($isunknown(m_axis_tuser)) fail("m_axis_tuser is unknown");
     if ($isunknown(m_axis_tdata)) fail("m_axis_tdata is unknown");
 
     if (m_axis_tvalid === 1'b1) begin
+      if (gap_unknown) lock_windows_lost = 1'b1;
+      gap_run = 0;
+      gap_cleared = 1'b0;
+      gap_unknown = 1'b0;
       output_groups++;
       output_seen++;
       if (first_output_cycle < 0) begin
@@ -372,7 +463,7 @@ module siaya_cr_tb;
         lock_symbols++;
         if (lock_symbols >= lock_window_size()) begin
           lock_symbols = 0;
-          if (lock_window_index < LOCK_MAX && lock_expect_known[lock_window_index]) begin
+          if (lock_window_index < LOCK_MAX && lock_expect_known[lock_window_index] && !lock_windows_lost) begin
             lock_known = 1'b1;
             lock_value = lock_expect_value[lock_window_index];
           end else begin
@@ -382,20 +473,34 @@ module siaya_cr_tb;
           lock_window_index++;
         end
       end
-    end else if (m_axis_tdata !== last_output) begin
-      fail($sformatf("m_axis_tdata changed to %h without a valid group (held %h)", m_axis_tdata, last_output));
+    end else begin
+      if (m_axis_tdata !== last_output) begin
+        fail($sformatf("m_axis_tdata changed to %h without a valid group (held %h)", m_axis_tdata, last_output));
+      end
+
+      // end of a pass
+      // The output shows the G-th idle input cycle in a row just as the flag must be low. A
+      // new ABORT_GAP reaches the core a few cycles after its write, so a clear that it causes
+      // is given those cycles.
+      gap_run++;
+      limit = pass_gap();
+      if (!gap_cleared && !gap_unknown && limit > 0 && gap_run >= longint'(limit)) begin
+        known_pass_end(cycle < gap_limit_changed + 12 ? gap_limit_changed + 12 : cycle);
+        if (play_active) pass_clears_in_input++;
+      end
     end
 
     if (m_axis_tuser === 1'b1) lock_seen_high = 1'b1;
     if (lock_checks && lock_known && cycle >= lock_from && m_axis_tuser !== lock_value) begin
-      fail($sformatf("lock flag is %b, expected %b after lock window %0d",
-                     m_axis_tuser, lock_value, lock_window_index - 1));
+      fail($sformatf("lock flag is %b, expected %b after lock window %0d%s",
+                     m_axis_tuser, lock_value, lock_window_index - 1,
+                     gap_cleared ? $sformatf(" and %0d idle cycles", gap_run) : ""));
     end
   endtask
 
   // AXI4-LITE PORT CHECKS
   task automatic check_axil_ports();
-    if (axil_rst_n !== 1'b1) begin
+    if (axil_port_reset) begin
       if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0) begin
         fail($sformatf("AXI4-Lite ready or valid output high in register reset (aw %b w %b b %b ar %b r %b)",
                        s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
@@ -446,6 +551,37 @@ module siaya_cr_tb;
     if (s_axil_rvalid === 1'b1 && s_axil_rready) read_responses++;
   endtask
 
+  // EDGE COUNTS
+  // Inputs change only at clk falling edges, so each rising edge sees settled levels.
+  always @(posedge clk) begin
+    core_low_edges = (rst_n === 1'b0) ? core_low_edges + 1 : 0;
+    reset_high_edges = (rst_n === 1'b1) ? reset_high_edges + 1 : 0;
+    taken_ring[int'(cycle % 16)] = s_axis_tvalid === 1'b1 && reset_high_edges >= 3;
+    if (s_axis_tvalid === 1'b1 && reset_high_edges >= 3) groups_taken++;
+    if (core_low_edges >= 2) begin
+      for (int i = 0; i < 16; i++) taken_ring[i] = 1'b0;
+    end
+
+    if (cycle % 2 == 1) begin
+      if (rst_n === 1'b0) begin
+        if (core_axil_low_edges == 0) core_fall_axil_edge = axil_cycle;
+        core_axil_low_edges++;
+      end else begin
+        if (core_axil_low_edges > 0) core_rise_axil_edge = axil_cycle;
+        core_axil_low_edges = 0;
+      end
+
+      axil_low_edges = (axil_rst_n === 1'b0) ? axil_low_edges + 1 : 0;
+      axil_high_edges = (axil_rst_n === 1'b1) ? axil_high_edges + 1 : 0;
+      if (axil_low_edges == 2) begin
+        axil_port_reset = 1'b1;
+        axil_reset_count++;
+      end
+      if (axil_high_edges == 1) axil_release_axil_cycle = axil_cycle - 1;
+      if (axil_high_edges == 2) axil_port_reset = 1'b0;
+    end
+  end
+
   // PORT DRIVER
   always @(negedge clk) begin
     if (cycle > watchdog_cycles) begin
@@ -460,25 +596,23 @@ module siaya_cr_tb;
     end
 
     // resets
-    if (axil_clk === 1'b1 && core_reset_at >= 0 && cycle >= core_reset_at) begin
+    if (core_reset_at >= 0 && cycle >= core_reset_at && (axil_clk === 1'b1) != core_reset_before_edge) begin
       rst_n = core_reset_level;
       core_reset_at = -1;
-      if (!core_reset_level) begin
-        for (int i = 0; i < 16; i++) taken_ring[i] = 1'b0;
-        last_output = '0;
-        clear_lock_state();
-      end
+      core_reset_changed_cycle = cycle;
     end
-    if (axil_clk === 1'b1 && axil_reset_at >= 0 && cycle >= axil_reset_at) begin
+    if (axil_reset_at >= 0 && cycle >= axil_reset_at && (axil_clk === 1'b1) != axil_reset_before_edge) begin
       axil_rst_n = axil_reset_level;
       axil_reset_at = -1;
-      if (axil_reset_level) axil_release_axil_cycle = axil_cycle;
+      axil_reset_changed_cycle = cycle;
     end
 
     // next input group
     if (play_active) begin
       s_axis_tvalid = input_words[play_index][80];
       s_axis_tdata = input_words[play_index][79:0];
+      if (play_index == 0) play_first_edge = cycle + 1;
+      play_last_edge = cycle + 1;
       play_index++;
       if (play_index >= play_count) play_active = 1'b0;
     end else if (random_traffic) begin
@@ -488,19 +622,10 @@ module siaya_cr_tb;
       s_axis_tvalid = 1'b0;
       if (idle_noise) s_axis_tdata = random_group();
     end
-    reset_high_edges = (rst_n === 1'b1) ? reset_high_edges + 1 : 0;
-    taken_ring[int'((cycle + 1) % 16)] = s_axis_tvalid && reset_high_edges >= 3;
-    if (s_axis_tvalid && reset_high_edges >= 3) groups_taken++;
   end
 
   // The core reloads its configuration from the registers' reset values after release.
   always @(posedge axil_rst_n) clear_shadows();
-
-  // The valid must fall with rst_n itself, not at the next clock edge.
-  always @(negedge rst_n) begin
-    #0.5;
-    if (checks_on && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid still high 0.5 ns after rst_n fell");
-  end
 
   // AXI4-LITE MASTER
 
@@ -510,17 +635,21 @@ module siaya_cr_tb;
     return !(stall_responses && value[0]);
   endfunction
 
+  // A request is lost when the register domain enters reset after it was issued. One issued
+  // while the domain is in reset is held until the domain leaves it.
   task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                 output logic [1:0] response, output bit lost);
     bit address_done;
     bit data_done;
     bit done;
     int waited;
+    longint resets_before;
 
     while (write_busy) axil_drive_point();
     write_busy = 1'b1;
     write_accepted = 1'b0;
     axil_drive_point();
+    resets_before = axil_reset_count;
     s_axil_awaddr = address;
     s_axil_awvalid = 1'b1;
     s_axil_wdata = data;
@@ -536,7 +665,7 @@ module siaya_cr_tb;
 
     forever begin
       axil_sample_point();
-      if (axil_rst_n !== 1'b1) begin
+      if (axil_reset_count != resets_before) begin
         lost = 1'b1;
         break;
       end
@@ -579,9 +708,11 @@ module siaya_cr_tb;
     bit address_done;
     bit data_done;
     int waited;
+    longint resets_before;
 
     while (write_busy) axil_drive_point();
     write_busy = 1'b1;
+    resets_before = axil_reset_count;
     address_done = 1'b0;
     data_done = 1'b0;
     waited = 0;
@@ -595,7 +726,7 @@ module siaya_cr_tb;
       s_axil_wstrb = data_done ? ~strobe : strobe;
       s_axil_bready = 1'b1;
       axil_sample_point();
-      if (axil_rst_n !== 1'b1) begin
+      if (axil_reset_count != resets_before) begin
         fail($sformatf("split write to %h cut by register reset", address));
         break;
       end
@@ -622,11 +753,13 @@ module siaya_cr_tb;
     bit address_done;
     bit done;
     int waited;
+    longint resets_before;
 
     while (read_busy) axil_drive_point();
     read_busy = 1'b1;
     read_accepted = 1'b0;
     axil_drive_point();
+    resets_before = axil_reset_count;
     s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
     s_axil_rready = ready_draw();
@@ -639,7 +772,7 @@ module siaya_cr_tb;
 
     forever begin
       axil_sample_point();
-      if (axil_rst_n !== 1'b1) begin
+      if (axil_reset_count != resets_before) begin
         lost = 1'b1;
         break;
       end
@@ -679,7 +812,13 @@ module siaya_cr_tb;
       ADDR_LOOP_GAIN: loop_gain_shadow = (loop_gain_shadow & ~mask) | (data & mask & 32'h1F1F);
       ADDR_RING: ring_shadow = (ring_shadow & ~mask) | (data & mask & 32'hF_FFFF);
       ADDR_LOCK_CFG: lock_cfg_shadow = (lock_cfg_shadow & ~mask) | (data & mask & 32'hFFF);
-      ADDR_EST_CFG: est_cfg_shadow = (est_cfg_shadow & ~mask) | (data & mask & 32'hFFFF_FF0F);
+      ADDR_EST_CFG: begin
+        if (((est_cfg_shadow & ~mask) | (data & mask)) >> 16 != est_cfg_shadow >> 16) begin
+          change_pass_gap(16'(((est_cfg_shadow & ~mask) | (data & mask)) >> 16));
+          gap_limit_changed = cycle;
+        end
+        est_cfg_shadow = (est_cfg_shadow & ~mask) | (data & mask & 32'hFFFF_FF0F);
+      end
       ADDR_F_MANUAL: f_manual_shadow = (f_manual_shadow & ~mask) | (data & mask);
       default: ;
     endcase
@@ -795,6 +934,7 @@ module siaya_cr_tb;
     for (int i = 0; i < 6; i++) begin
       if (segment_meta[i] === EMPTY_WORD) vector_error($sformatf("%s/meta.memh has fewer than 6 lines", folder));
     end
+    if (segment_meta[5] > 7) vector_error($sformatf("%s/meta.memh: unknown flags %h", folder, segment_meta[5]));
     if (segment_meta[0] > GROUP_MAX || segment_meta[1] > GROUP_MAX || segment_meta[2] > LOCK_MAX) begin
       vector_error($sformatf("%s: segment larger than the testbench holds", folder));
     end
@@ -939,10 +1079,12 @@ module siaya_cr_tb;
 
   // Writes the segment's registers, then leaves 8 idle cycles, the margin an F_MANUAL
   // load is given, before any input. The same margin covers a START, whose delay to the
-  // core the interface does not state.
-  task automatic apply_segment_registers(input string where);
+  // core the interface does not state. A segment that follows the end of a pass waits
+  // G + 8 cycles instead, so that the lock detector has surely cleared.
+  task automatic apply_segment_registers(input string where, input bit pass_ends = 1'b0);
     logic [31:0] address;
     logic [31:0] data;
+    logic [31:0] status;
     bit f_written;
 
     f_written = 1'b0;
@@ -955,7 +1097,16 @@ module siaya_cr_tb;
       if (address[11:0] == ADDR_F_MANUAL) f_written = 1'b1;
       if (address[11:0] == ADDR_EST_CMD && data[0]) segment_starts_run = 1'b1;
     end
-    wait_clk(8);
+    if (pass_ends) begin
+      if (pass_gap() == 0) vector_error($sformatf("%s: a pass ends before it, but ABORT_GAP is 0", where));
+      wait_clk(pass_gap() + 8);
+      known_pass_end(cycle);
+      read_register(ADDR_STATUS, status);
+      if (status[ST_LOCK]) fail($sformatf("%s: LOCK reads 1 after the end of the pass (STATUS %h)", where, status));
+      pass_end_reads++;
+    end else begin
+      wait_clk(8);
+    end
     if (f_written) expect_register(ADDR_F_CURRENT, f_manual_shadow, {where, " F_CURRENT after F_MANUAL"});
     read_register(ADDR_F_CURRENT, segment_f_start);
   endtask
@@ -984,6 +1135,7 @@ module siaya_cr_tb;
 
   task automatic play_segment(input string name, input int segment);
     string where;
+    longint previous_last_edge;
     int lock_base;
     logic [31:0] status;
     logic [31:0] spectra_before;
@@ -995,8 +1147,12 @@ module siaya_cr_tb;
     load_segment_data(name, segment);
     read_register(ADDR_SPECTRA, spectra_before);
     read_register(ADDR_STATUS, segment_status_start);
-    apply_segment_registers(where);
+    previous_last_edge = play_last_edge;
+    apply_segment_registers(where, segment_meta[5][2]);
     run_spectra = int'(est_cfg_shadow[3:0]) + 1;
+    if (segment_meta[2] != 0 && lock_windows_lost) begin
+      fail($sformatf("%s: lock windows cannot be checked, the pass end before the segment is not known", where));
+    end
 
     start_outputs(int'(segment_meta[1]));
     lock_base = lock_window_index;
@@ -1019,6 +1175,16 @@ module siaya_cr_tb;
     end
     play_input(int'(segment_meta[0]));
     wait_clk(12);
+    read_register(ADDR_STATUS, segment_status_end);
+
+    // Without the flag the model kept one pass across the segment boundary. With ABORT_GAP
+    // at 0 on both sides no pause can end the pass.
+    if (segment > 0 && !segment_meta[5][2] && segment_meta[0] != 0 && (pass_gap() != 0 || previous_pass_gap != 0) &&
+        play_first_edge - previous_last_edge > longint'(PAUSE_MAX)) begin
+      fail($sformatf("%s: pause of %0d cycles before segment %0d exceeds %0d", where,
+                     play_first_edge - previous_last_edge, segment, PAUSE_MAX));
+    end
+    previous_pass_gap = pass_gap();
 
     if (segment_meta[5][0]) begin
       wait_estimator(64'd400000, status);
@@ -1164,13 +1330,17 @@ module siaya_cr_tb;
     if (name == "seedlock") seedlock_checks(segment, status);
   endtask
 
-  // The loop is locked at every run's end. F is preset near the carrier, or a quarter turn per
-  // symbol away from it, which QPSK's 90 degree symmetry leaves locked; the seed is loaded only then.
+  // The loop is locked at every run's end, which comes before the end of the input. LOCK is read
+  // right after the input, since the pass ends while the bench waits for the results. F is preset
+  // near the carrier, or a quarter turn per symbol away from it, which QPSK's 90 degree symmetry
+  // leaves locked; the seed is loaded only then.
   task automatic seedlock_checks(input int segment, input logic [31:0] status);
     longint distance;
     distance = longint'($signed(est_words[2] - segment_f_start));
     if (distance < 0) distance = -distance;
-    if (!status[ST_LOCK]) fail($sformatf("seedlock seg%0d: LOCK low after the run (STATUS %h)", segment, status));
+    if (!segment_status_end[ST_LOCK]) begin
+      fail($sformatf("seedlock seg%0d: LOCK low at the end of the input (STATUS %h)", segment, segment_status_end));
+    end
     if (distance > 2 * SEED_STEP) begin
       if (!status[ST_SEED_LOADED] || !seed_load_seen) begin
         fail($sformatf("seedlock seg%0d: seed %h more than a bin from F %h not loaded while locked (STATUS %h)",
@@ -1567,6 +1737,8 @@ module siaya_cr_tb;
 
   // RESETS
   // Core reset with a START waiting for traffic and a window read on its way to the core.
+  // rst_n falls at the clk falling edge before the edge that takes the read, so the core is
+  // in reset from the next clk edge, before the read can reach it.
   task automatic core_reset_with_pending(input logic [31:0] f_during_reset);
     logic [31:0] data;
     logic [31:0] sp_address;
@@ -1580,8 +1752,8 @@ module siaya_cr_tb;
       axil_read_raw(ADDR_SP_DATA, data, response, lost);
       begin
         wait (read_accepted);
-        core_reset_level = 1'b0;
-        core_reset_at = cycle + 1;
+        rst_n = 1'b0;
+        core_reset_changed_cycle = cycle;
       end
     join
     if (lost || response !== SLVERR || data !== 32'h0) begin
@@ -1630,8 +1802,11 @@ module siaya_cr_tb;
     expect_register(ADDR_TW_ADDR, 32'h20, "TW_ADDR after core reset alone");
   endtask
 
-  // Register reset taken right after a request, released with a request in the first cycle.
-  // The caller names the pending request: 0 a window read, 1 a START.
+  // Register reset with a request just taken, released with a request in the first cycle.
+  // The caller names the pending request: 0 a window read, 1 a START. axil_rst_n falls at the
+  // clk falling edge before the edge that takes it, so the register domain is in reset from the
+  // next axil_clk edge. A write response launched at the taking edge may still be taken then.
+
   task automatic axil_reset_with_pending(input int pending, input logic [11:0] first_address,
                                          input logic [31:0] first_data);
     logic [31:0] data;
@@ -1647,11 +1822,13 @@ module siaya_cr_tb;
       begin
         if (pending == 0) wait (read_accepted);
         else wait (write_accepted);
-        axil_reset_level = 1'b0;
-        axil_reset_at = cycle + 1;
+        axil_rst_n = 1'b0;
+        axil_reset_changed_cycle = cycle;
       end
     join
-    if (!lost) fail($sformatf("request pending at register reset answered %b", response));
+    if (!lost && (pending == 0 || response !== OKAY)) begin
+      fail($sformatf("request pending at register reset answered %b", response));
+    end
     if (axil_rst_n !== 1'b0) fail("register reset did not assert behind the pending request");
     wait_clk(12);
 
@@ -1989,8 +2166,412 @@ module siaya_cr_tb;
     $display("FIGURE idle_from_ns %0d", $rtoi(idle_from));
     $display("FIGURE idle_to_ns %0d", $rtoi(idle_to));
 
-    expect_register(ADDR_STATUS, status, "STATUS after the idle stretch");
+    // the pass has ended, so LOCK is low
+    expect_register(ADDR_STATUS, pass_gap() == 0 ? status : status & ~(32'h1 << ST_LOCK), "STATUS after the idle stretch");
     expect_register(ADDR_SPECTRA, spectra, "SPECTRA after the idle stretch");
+  endtask
+
+  // END OF A PASS DURING A RUN
+  // Eight spectra on random data at full rate, cut 300 samples into the fifth. The run must
+  // stay busy through ABORT_GAP idle cycles and be idle and aborted from 8 cycles later on.
+  task automatic run_pass_abort();
+    logic [31:0] status;
+    logic [31:0] spectra_before;
+    logic [31:0] spectra_after;
+    logic [31:0] address;
+    logic [31:0] data;
+    longint last_edge;
+    longint taken_edge;
+    int groups;
+    int completed;
+    int busy_reads;
+
+    write_twiddle_table(1'b0);
+    groups = 4 * int'(SPECTRUM_CYCLES) + 300;
+
+    // The magnitude pass of spectrum n waits for the capture of n + 1, so only spectra whose
+    // successor was fully captured complete (0 to 2 here).
+    completed = 0;
+    for (int n = 0; n < 7; n++) begin
+      if ((n + 1) * int'(SPECTRUM_CYCLES) + 512 <= groups) completed++;
+    end
+    for (int i = 0; i < groups; i++) input_words[i] = {1'b1, random_group()};
+    start_outputs(0);
+
+    write_register(ADDR_EST_CFG, {16'd1000, 8'h70, 8'h07});
+    read_register(ADDR_SPECTRA, spectra_before);
+    write_register(ADDR_EST_CMD, 32'h1);
+    wait_clk(8);
+    play_index = 0;
+    play_count = groups;
+    play_active = 1'b1;
+
+    // busy through the input
+    while (play_active) begin
+      read_register(ADDR_STATUS, status);
+      if (!status[ST_BUSY] || status[ST_ABORTED]) begin
+        fail($sformatf("pass_abort: STATUS %h at group %0d of the run, expected busy and not aborted",
+                       status, play_index));
+      end
+      wait_clk(64);
+    end
+    last_edge = play_last_edge;
+
+    // busy until ABORT_GAP idle cycles have passed, idle and aborted from 8 cycles later
+    // A read answered by edge L + 1000 (L the edge of the last group) must show the run
+    // busy, and one taken from edge L + 1008 on must show it aborted.
+    busy_reads = 0;
+    taken_edge = 0;
+    while (taken_edge < last_edge + 1008) begin
+      read_register(ADDR_STATUS, status);
+      taken_edge = 2 * read_address_edge - 1;
+      if (cycle <= last_edge + 1000) begin
+        if (!status[ST_BUSY] || status[ST_ABORTED]) begin
+          fail($sformatf("pass_abort: STATUS %h read %0d cycles after the last group, before ABORT_GAP",
+                         status, cycle - last_edge));
+        end
+        busy_reads++;
+      end else if (taken_edge >= last_edge + 1008 && (status[ST_BUSY] || !status[ST_ABORTED])) begin
+        fail($sformatf("pass_abort: STATUS %h in a read taken %0d cycles after the last group, expected aborted",
+                       status, taken_edge - last_edge));
+      end
+    end
+    $display("  note: abort seen in a read taken %0d cycles after the last group", taken_edge - last_edge);
+    if (busy_reads < 100) fail($sformatf("pass_abort: only %0d STATUS reads during the idle cycles", busy_reads));
+    read_register(ADDR_SPECTRA, spectra_after);
+    if (spectra_after - spectra_before != completed) begin
+      fail($sformatf("pass_abort: SPECTRA went from %0d to %0d, expected %0d more", spectra_before, spectra_after,
+                     completed));
+    end
+
+    // window accesses work again
+    read_register(ADDR_SP_ADDR, address);
+    read_register(ADDR_SP_DATA, data);
+    expect_register(ADDR_SP_ADDR, (address + 1) & 32'h1FF, "pass_abort SP_ADDR after a read once aborted");
+    read_register(ADDR_TW_ADDR, address);
+    write_register(ADDR_TW_DATA, twiddle_words[address[7:0]]);
+    expect_register(ADDR_TW_ADDR, (address + 1) & 32'hFF, "pass_abort TW_ADDR after a write once aborted");
+    write_register(ADDR_TW_ADDR, address);
+
+    // a clean run right after
+    lock_seen_high = 1'b0;
+    run_case("acquire");
+    if (!lock_seen_high) fail("pass_abort: lock flag never rose in acquire");
+  endtask
+
+  // CONFIGURATION KEPT THROUGH A CORE RESET
+  task automatic run_reset_config();
+    logic [11:0] addresses [0:4];
+    logic [31:0] programmed [0:4];
+    logic [31:0] resets [0:4];
+    int stop_input;
+
+    addresses = '{ADDR_CTRL, ADDR_LOOP_GAIN, ADDR_RING, ADDR_LOCK_CFG, ADDR_EST_CFG};
+    resets = '{32'h0, LOOP_GAIN_RESET, RING_RESET, LOCK_CFG_RESET, EST_CFG_RESET};
+
+    replay_prepare("gaps", 1'b1);
+    programmed = '{ctrl_shadow, loop_gain_shadow, ring_shadow, lock_cfg_shadow, est_cfg_shadow};
+    if (ctrl_shadow[2:1] != 2'd2) vector_error("gaps seg0 is not 16APSK");
+    for (int r = 0; r < 4; r++) begin
+      if (programmed[r] == resets[r]) vector_error($sformatf("gaps seg0 leaves register %h at its reset value", addresses[r]));
+    end
+
+    // part of the input, then a core reset
+    replay_go();
+    stop_input = play_count / 2;
+    wait (play_index >= stop_input || !play_active);
+    play_active = 1'b0;
+    wait_clk(12);
+    if (output_index != valid_inputs(play_index)) begin
+      fail($sformatf("reset_config: %0d of %0d groups checked before the core reset", output_index,
+                     valid_inputs(play_index)));
+    end
+    assert_core_reset();
+    wait_clk(10);
+    release_core_reset();
+    wait_clk(8);
+    for (int r = 0; r < 5; r++) expect_register(addresses[r], programmed[r], "reset_config after the core reset");
+
+    // the same input again, with only F_MANUAL rewritten
+    replay_prepare("gaps", 1'b0);
+    replay_go();
+    wait (!play_active);
+    wait_clk(12);
+    if (output_index != output_expected) begin
+      fail($sformatf("reset_config: %0d of %0d groups checked after the core reset", output_index, output_expected));
+    end
+    if (lock_window_index != int'(segment_meta[2])) begin
+      fail($sformatf("reset_config: %0d lock windows completed, expected %0d", lock_window_index, segment_meta[2]));
+    end
+    for (int r = 0; r < 5; r++) expect_register(addresses[r], programmed[r], "reset_config after the replay");
+  endtask
+
+  // RESET EDGES
+  // STATUS seen by a read taken at axil_clk edge taken_edge. The register side may show
+  // the core reset one edge late, so only reads well inside or well outside a pulse count.
+  task automatic check_status_read(input logic [31:0] data, input longint taken_edge);
+    longint rise;
+    rise = core_axil_low_edges > 0 ? taken_edge + 1 : core_rise_axil_edge;
+    if (core_fall_axil_edge <= taken_edge && taken_edge >= core_fall_axil_edge + 2 && taken_edge <= rise - 1) begin
+      status_in_reset_reads++;
+      if (data !== 32'h100) fail($sformatf("STATUS reads %h in core reset, expected 100", data));
+    end else if (core_axil_low_edges == 0 && core_fall_axil_edge < core_rise_axil_edge && taken_edge >= core_rise_axil_edge + 3) begin
+      if ((data & ~32'h1) !== 32'h0) fail($sformatf("STATUS reads %h out of core reset, expected 0 or 1", data));
+    end else if (data !== 32'h100 && (data & ~32'h1) !== 32'h0) begin
+      fail($sformatf("STATUS reads %h next to a core reset edge", data));
+    end
+  endtask
+
+  task automatic traffic_status_read(input bit core_part, input longint resets_before);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    axil_read_raw(ADDR_STATUS, data, response, lost);
+    if (axil_reset_count != resets_before) return;
+    if (lost || response !== OKAY) fail($sformatf("STATUS read beside resets: response %b lost %b", response, lost));
+    else if (core_part) check_status_read(data, read_address_edge);
+  endtask
+
+  // Back-to-back accesses to plain registers, each written and read back, with STATUS read
+  // after each. Accesses cut by a register reset are left unchecked.
+  task automatic register_traffic(input bit core_part);
+    logic [11:0] addresses [0:2];
+    logic [31:0] masks [0:2];
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+    longint resets_before;
+    int index;
+
+    traffic_running++;
+    if (core_part) begin
+      addresses = '{ADDR_RING, ADDR_LOCK_CFG, ADDR_F_MANUAL};
+      masks = '{32'h000F_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF};
+    end else begin
+      addresses = '{ADDR_RING, ADDR_TW_ADDR, ADDR_SP_ADDR};
+      masks = '{32'h000F_FFFF, 32'h0000_00FF, 32'h0000_01FF};
+    end
+    index = 0;
+    while (traffic_on) begin
+      if (traffic_pause) begin
+        wait_clk(1);
+        continue;
+      end
+      address = addresses[index % 3];
+      value = next_random() & masks[index % 3];
+      if (address == ADDR_LOCK_CFG) value |= lock_cfg_shadow & 32'hF00;   // the window size stays
+      index++;
+      resets_before = axil_reset_count;
+
+      axil_write_raw(address, value, 4'hF, response, lost);
+      if (!lost && response === OKAY) note_write(address, value, 4'hF);
+      if (axil_reset_count != resets_before) continue;
+      if (lost || response !== OKAY) begin
+        fail($sformatf("write of %h to %h beside resets: response %b lost %b", value, address, response, lost));
+      end
+      if (traffic_pause) continue;
+
+      traffic_status_read(core_part, resets_before);
+      if (traffic_pause || axil_reset_count != resets_before) continue;
+
+      axil_read_raw(address, data, response, lost);
+      if (axil_reset_count != resets_before) continue;
+      if (lost || response !== OKAY || data !== value) begin
+        fail($sformatf("read of %h beside resets: response %b lost %b data %h, expected OKAY and %h",
+                       address, response, lost, data, value));
+      end
+      if (traffic_pause) continue;
+
+      traffic_status_read(core_part, resets_before);
+    end
+    traffic_running--;
+  endtask
+
+  task automatic pulse_core_reset(input bit before_edge, input int hold);
+    core_reset_before_edge = before_edge;
+    core_reset_level = 1'b0;
+    core_reset_at = cycle;
+    wait (rst_n === 1'b0);
+    core_reset_level = 1'b1;
+    core_reset_at = core_reset_changed_cycle + 2 * hold;
+    wait (rst_n === 1'b1);
+    core_reset_before_edge = 1'b0;
+  endtask
+
+  // The traffic pauses once axil_rst_n is low. An access is then issued at the drive point
+  // of the axil_clk cycle in which axil_rst_n rises, on whichever channel the access cut by
+  // the reset has left free.
+  task automatic pulse_axil_reset(input bit before_edge, input int hold);
+    longint release_cycle;
+    longint issue_cycle;
+    longint release_edge;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit lost;
+
+    axil_reset_before_edge = before_edge;
+    axil_reset_level = 1'b0;
+    axil_reset_at = cycle;
+    wait (axil_rst_n === 1'b0);
+    traffic_pause = 1'b1;
+    release_cycle = axil_reset_changed_cycle + 2 * hold;
+    axil_reset_level = 1'b1;
+    axil_reset_at = release_cycle;
+    fork
+      begin
+        wait (axil_rst_n === 1'b1);
+        compare_stop_edge = cycle;
+        lock_checks = 1'b0;
+      end
+    join_none
+
+    issue_cycle = before_edge ? release_cycle - 1 : release_cycle;
+    while (cycle < issue_cycle - 2) @(negedge clk);
+    if (!read_busy) begin
+      axil_read_raw(ADDR_CTRL, data, response, lost);
+      release_edge = read_address_edge;
+      if (!lost && response === OKAY && data !== 32'h0) fail($sformatf("CTRL read after register reset gave %h", data));
+    end else begin
+      axil_write_raw(ADDR_SP_ADDR, 32'h0000_0155, 4'hF, response, lost);
+      release_edge = write_address_edge > write_data_edge ? write_address_edge : write_data_edge;
+    end
+    if (lost || response !== OKAY) fail($sformatf("first access after register reset: response %b lost %b", response, lost));
+    if (release_edge != axil_release_axil_cycle + 3) begin
+      fail($sformatf("first access after register reset taken at axil_clk edge %0d with axil_rst_n high, expected 3",
+                     release_edge - axil_release_axil_cycle));
+    end
+    axil_reset_before_edge = 1'b0;
+    traffic_pause = 1'b0;
+  endtask
+
+  task automatic run_reset_edges();
+    bit before_edge [0:6];
+    int hold [0:6];
+
+    before_edge = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
+    hold = '{2, 2, 3, 3, 5, 5, 12};
+
+    // core reset alone, under traffic on both ports
+    status_in_reset_reads = 0;
+    random_traffic = 1'b1;
+    traffic_on = 1'b1;
+    traffic_pause = 1'b0;
+    fork
+      register_traffic(1'b1);
+    join_none
+    wait_clk(300);
+    for (int p = 0; p < 7; p++) begin
+      pulse_core_reset(before_edge[p], hold[p]);
+      wait_clk(200 + 60 * p);
+    end
+    traffic_on = 1'b0;
+    wait (traffic_running == 0);
+    random_traffic = 1'b0;
+    wait_clk(12);
+    if (status_in_reset_reads == 0) fail("reset_edges: no STATUS read fell inside a core reset");
+    $display("  note: %0d STATUS reads inside core resets", status_in_reset_reads);
+    write_register(ADDR_RING, RING_RESET);
+    write_register(ADDR_LOCK_CFG, LOCK_CFG_RESET);
+
+    // register reset alone, each during a fresh qpsk pass
+    for (int p = 0; p < 6; p++) begin
+      assert_core_reset();
+      wait_clk(10);
+      release_core_reset();
+      wait_clk(8);
+      lock_checks = 1'b1;
+      compare_stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+      replay_prepare("qpsk", 1'b1);
+      replay_go();
+      traffic_on = 1'b1;
+      traffic_pause = 1'b0;
+      fork
+        register_traffic(1'b0);
+      join_none
+      wait (play_index >= 1500 + 500 * p || !play_active);
+      pulse_axil_reset(before_edge[p], hold[p]);
+      if (!play_active) fail("reset_edges: qpsk input ended before the register reset was released");
+      if (output_index < 1000) fail($sformatf("reset_edges: only %0d groups checked before the register reset", output_index));
+      wait_clk(200);
+      traffic_on = 1'b0;
+      wait (traffic_running == 0);
+      play_active = 1'b0;
+      wait_clk(12);
+    end
+
+    if (address_accepts != write_responses || data_accepts != write_responses || read_accepts != read_responses) begin
+      fail($sformatf("reset_edges: %0d write addresses, %0d write data, %0d write responses, %0d reads, %0d read responses",
+                     address_accepts, data_accepts, write_responses, read_accepts, read_responses));
+    end
+  endtask
+
+  // TEST SELECTION
+  task automatic run_test();
+    case (test_name)
+      "workload": watchdog_cycles = cycle + 250_000;
+      "est_edges": watchdog_cycles = cycle + 600_000;
+      "regs": watchdog_cycles = cycle + 100_000;
+      default: watchdog_cycles = cycle + 200_000;
+    endcase
+
+    case (test_name)
+      "workload": run_workload();
+      "qpsk", "oqpsk", "gaps", "lowsnr", "seedlock": run_case(test_name);
+      "est_edges": begin
+        run_case("est_edges");
+        run_abort_sweep();
+      end
+      "acquire": begin
+        run_case("acquire");
+        if (!lock_seen_high) fail("acquire: lock flag never rose");
+      end
+      "regs": run_regs();
+      "resets": run_resets();
+      "window": run_window();
+      "idle": run_idle();
+      "pass_abort": run_pass_abort();
+      "reset_edges": run_reset_edges();
+      "reset_config": run_reset_config();
+      "passes": begin
+        run_case("passes");
+        if (pass_end_reads == 0) fail("passes: no segment follows the end of a pass, so LOCK was not read between passes");
+        if (pass_clears_in_input == 0) fail("passes: no pass ended inside a segment's input");
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Quiet ports, both resets, and the bench state of a fresh run
+  task automatic restart_test();
+    play_active = 1'b0;
+    random_traffic = 1'b0;
+    idle_noise = 1'b1;
+    stall_responses = 1'b0;
+    spectra_polling = 1'b0;
+    window_probe_on = 1'b0;
+    seed_watch_on = 1'b0;
+    traffic_on = 1'b0;
+    wait (checkers_running == 0 && traffic_running == 0);
+    wait_clk(16);
+    reset_both();
+    compare_outputs = 1'b0;
+    compare_stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    output_expected = 0;
+    output_index = 0;
+    output_seen = 0;
+    output_groups = 0;
+    first_output_cycle = -1;
+    lock_checks = 1'b1;
+    lock_seen_high = 1'b0;
+    for (int i = 0; i < LOCK_MAX; i++) lock_expect_known[i] = 1'b0;
+    pass_end_reads = 0;
+    pass_clears_in_input = 0;
+    status_in_reset_reads = 0;
+    window_probe_busy = 0;
+    window_probe_done = 0;
+    previous_pass_gap = 0;
   endtask
 
   // MAIN
@@ -2006,6 +2587,27 @@ module siaya_cr_tb;
     idle_noise = 1'b1;
     reset_high_edges = 0;
     groups_taken = 0;
+    play_first_edge = 0;
+    play_last_edge = 0;
+    core_reset_before_edge = 1'b0;
+    axil_reset_before_edge = 1'b0;
+    core_reset_changed_cycle = 0;
+    axil_reset_changed_cycle = 0;
+    core_low_edges = 0;
+    core_axil_low_edges = 0;
+    core_fall_axil_edge = 0;
+    core_rise_axil_edge = 0;
+    axil_low_edges = 0;
+    axil_high_edges = 0;
+    axil_port_reset = 1'b0;
+    axil_reset_count = 0;
+    gap_run = 0;
+    gap_cleared = 1'b1;
+    gap_unknown = 1'b0;
+    lock_windows_lost = 1'b0;
+    gap_limit_changed = 0;
+    previous_pass_gap = 0;
+    segment_status_end = '0;
     for (int i = 0; i < 16; i++) taken_ring[i] = 1'b0;
     core_reset_at = -1;
     axil_reset_at = -1;
@@ -2062,6 +2664,12 @@ module siaya_cr_tb;
     checkers_running = 0;
     window_probe_busy = 0;
     window_probe_done = 0;
+    pass_end_reads = 0;
+    pass_clears_in_input = 0;
+    traffic_on = 1'b0;
+    traffic_pause = 1'b0;
+    traffic_running = 0;
+    status_in_reset_reads = 0;
 
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
@@ -2080,13 +2688,8 @@ module siaya_cr_tb;
     scan_mode = 1'b0;
     scan_in = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case (test_name)
-      "workload": watchdog_cycles = 250_000;
-      "est_edges": watchdog_cycles = 600_000;
-      "regs": watchdog_cycles = 100_000;
-      default: watchdog_cycles = 200_000;
-    endcase
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    test_name = test_list;
     if (period_ns < 1.0 || period_ns > 1000.0) begin
       $display("BENCH FAIL test=%s: period_ns %f is out of range", test_name, period_ns);
       $finish;
@@ -2101,25 +2704,20 @@ module siaya_cr_tb;
     checks_on = 1'b1;
     reset_both();
 
-    case (test_name)
-      "workload": run_workload();
-      "qpsk", "oqpsk", "gaps", "lowsnr", "seedlock": run_case(test_name);
-      "est_edges": begin
-        run_case("est_edges");
-        run_abort_sweep();
-      end
-      "acquire": begin
-        run_case("acquire");
-        if (!lock_seen_high) fail("acquire: lock flag never rose");
-      end
-      "regs": run_regs();
-      "resets": run_resets();
-      "window": run_window();
-      "idle": run_idle();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma list runs its tests in turn, each from both resets.
+    list_start = 0;
+    tests_done = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i < test_list.len() && test_list[i] != ",") continue;
+      test_name = test_list.substr(list_start, i - 1);
+      list_start = i + 1;
+      if (tests_done > 0) restart_test();
+      run_test();
+      wait_clk(20);
+      tests_done++;
+    end
 
-    wait_clk(20);
+    test_name = test_list;
     if (error_count == 0) begin
       $display("test=%s: %0d cycles, %0d groups in, %0d groups out", test_name, cycle, groups_taken, output_groups);
       $display("BENCH PASS");
