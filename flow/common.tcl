@@ -85,6 +85,7 @@ set forbidden_layers {TopMetal2}
 # north macros are the channel's only upright ways to the tracking band, and
 # more than 0.3 on Metal2 overflowed them.
 set grt_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set gap_layers {Metal2 Metal4}       ;# the vertical layers, which cross the north macro row
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10                ;# percent under the LEF's ratios
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

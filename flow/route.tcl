@@ -36,9 +36,36 @@ proc check_overflow {when} {
 }
 
 # GLOBAL ROUTE
-foreach {layer adjustment} $grt_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# The reserve for pin access is kept over the cell rows only. The band of the north macro row holds
+# no cells, and every net between the tracking band and the bank channel crosses it through the gaps
+# between the macros, where the reserve made the router detour nets that the detailed router then
+# took straight through (2.15 mm estimated for one of 0.6 mm, run r06).
+set unit [expr {double([[ord::get_db_block] getDefUnits])}]
+set band_y0 {}
+set band_y1 {}
+foreach inst [sram_instances] {
+  if {[macro_role $inst] in $north_row} {
+    set box [$inst getBBox]
+    lappend band_y0 [expr {[$box yMin] / $unit - $macro_halo}]
+    lappend band_y1 [expr {[$box yMax] / $unit + $macro_halo}]
+  }
 }
+if {[llength $band_y0] != [llength $north_row]} {
+  flow_fail "found [llength $band_y0] macros of the north row"
+}
+set band_y0 [tcl::mathfunc::min {*}$band_y0]
+set band_y1 [tcl::mathfunc::max {*}$band_y1]
+lassign [core_box_um] core_x0 core_y0 core_x1 core_y1
+foreach {layer adjustment} $grt_adjustments {
+  if {$layer in $gap_layers} {
+    set_global_routing_layer_adjustment $layer 0.0
+    set_global_routing_region_adjustment [list $core_x0 $core_y0 $core_x1 $band_y0] -layer $layer -adjustment $adjustment
+    set_global_routing_region_adjustment [list $core_x0 $band_y1 $core_x1 $core_y1] -layer $layer -adjustment $adjustment
+  } else {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+puts [format "north row band %.2f to %.2f um: no reserve on %s" $band_y0 $band_y1 [join $gap_layers {, }]]
 
 file delete $congestion_report
 set started [clock seconds]
