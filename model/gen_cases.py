@@ -459,6 +459,20 @@ def passes():
     return bench
 
 
+def reset_config():
+    # Every field of the configuration copy away from its reset value, for a core reset in mid-input
+    bench = Bench("reset_config")
+    offset = 2.1e6
+    source = signals.Source(APSK16, seed=1001, es_n0_db=16, offset_hz=offset, rate_hz_per_s=3e6, phase=0.2)
+    config = Config(loop_enable=1, modulation=APSK16, k1=10, k2=21, ring_th=0x11800, lock_th=12, lock_win=9,
+                    spectra_m1=3, peak_th=0x60, abort_gap=2000)
+    valid = full_rate(8000)
+    tdata, _ = modulated(source, valid)
+    result, _ = bench.segment(valid, tdata, config, frequency=model.frequency_word(offset + 4e3))
+    bench.notes.append(f"lock {flags_text(result.lock_flags)}")
+    return bench
+
+
 CASES = {
     "workload": workload,
     "qpsk": qpsk,
@@ -469,6 +483,7 @@ CASES = {
     "est_edges": est_edges,
     "seedlock": seedlock,
     "passes": passes,
+    "reset_config": reset_config,
 }
 
 
