@@ -66,12 +66,12 @@
       "+test=workload",
       "+test=qpsk,passes",
       "+test=oqpsk",
-      "+test=gaps,reset_config",
+      "+test=gaps",
       "+test=acquire",
       "+test=lowsnr",
       "+test=est_edges,pass_abort",
       "+test=seedlock",
-      "+test=regs",
+      "+test=regs,reset_config",
       "+test=resets,reset_edges",
       "+test=window",
       "+test=idle"

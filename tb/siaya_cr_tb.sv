@@ -2269,11 +2269,13 @@ module siaya_cr_tb;
     addresses = '{ADDR_CTRL, ADDR_LOOP_GAIN, ADDR_RING, ADDR_LOCK_CFG, ADDR_EST_CFG};
     resets = '{32'h0, LOOP_GAIN_RESET, RING_RESET, LOCK_CFG_RESET, EST_CFG_RESET};
 
-    replay_prepare("gaps", 1'b1);
+    replay_prepare("reset_config", 1'b1);
     programmed = '{ctrl_shadow, loop_gain_shadow, ring_shadow, lock_cfg_shadow, est_cfg_shadow};
-    if (ctrl_shadow[2:1] != 2'd2) vector_error("gaps seg0 is not 16APSK");
-    for (int r = 0; r < 4; r++) begin
-      if (programmed[r] == resets[r]) vector_error($sformatf("gaps seg0 leaves register %h at its reset value", addresses[r]));
+    if (ctrl_shadow[2:1] != 2'd2) vector_error("reset_config seg0 is not 16APSK");
+    for (int r = 0; r < 5; r++) begin
+      if (programmed[r] == resets[r]) begin
+        vector_error($sformatf("reset_config seg0 leaves register %h at its reset value", addresses[r]));
+      end
     end
 
     // part of the input, then a core reset
@@ -2293,7 +2295,7 @@ module siaya_cr_tb;
     for (int r = 0; r < 5; r++) expect_register(addresses[r], programmed[r], "reset_config after the core reset");
 
     // the same input again, with only F_MANUAL rewritten
-    replay_prepare("gaps", 1'b0);
+    replay_prepare("reset_config", 1'b0);
     replay_go();
     wait (!play_active);
     wait_clk(12);
