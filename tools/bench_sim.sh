@@ -4,7 +4,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-tests=${1:-"workload qpsk oqpsk gaps acquire lowsnr est_edges seedlock regs resets window idle"}
+tests=${1:-"workload qpsk oqpsk gaps acquire lowsnr est_edges seedlock regs resets window idle pass_abort reset_edges reset_config passes"}
 work=build/bench_sim
 mkdir -p "$work"
 command -v poppy > /dev/null || { echo "bench_sim: cannot run: poppy is not on PATH"; echo "0 passed, 1 failed"; exit 2; }
