@@ -601,21 +601,23 @@ into ``build/tech/``. It only removes cells or tightens values:
   ``tests/cases/outside_cell``;
 - per-layer R and C for placement and global-route estimates: the router
   platform's values, with capacitance raised 12% to the slow corner's maximum
-  RC;
+  RC. The global router keeps a reserve of 30% of Metal2 and Metal3 and 10% of
+  Metal4 and Metal5 for pin access, over the cell rows only: the band of the
+  north macro row holds no cells, and the nets between the tracking band and
+  the bank channel cross it through the gaps between its macros;
 - the setup margin of each stage, with its basis in the generated file:
   0.42 ns at placement, 0.30 ns after the clock tree and 0.10 ns at global
   route.
 
-Correlation on this block (run r04): on the 500 worst setup paths of the routed
-layout, global-route delay differs from OpenRCX extraction by +0.86% on
-average and by at most +5.54% (limits 3% and 10%). A least-squares fit of
-per-layer factors to the same paths moved the mean to +0.53% but the worst
-path to +7.45%, so the set-up keeps the platform's values, which correlate
-within the limits as they are. No endpoint of 8,025 that met a stage's margin
-failed after extraction. The largest losses from a stage to the final layout
-were 2.30 ns from placement (the root gate's enable, before the tree), 0.86 ns
-from the clock tree and 0.81 ns from global route, all on paths with more than
-3 ns of slack, so the margins stand.
+Correlation on this block (run r06): on the 500 worst setup paths of the routed
+layout, global-route delay differs from OpenRCX extraction by +0.32% on
+average and by at most −8.87% (limits 3% and 10%). With the reserve also in
+the north row's band, the gaps read full to the global router, which sent 131
+nets around the row, and four paths through one of them were estimated 24.6%
+slow (run r06 record). In run r04 a least-squares fit of per-layer factors
+moved the mean from +0.86% to +0.53% but the worst path from +5.54% to
++7.45%, so the set-up keeps the platform's values. No endpoint of 8,066 that
+met a stage's margin failed after extraction (run r06).
 
 RTL freeze
 ----------

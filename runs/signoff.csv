@@ -3,16 +3,16 @@ siaya_cr,bench_idle_from_ns,80896
 siaya_cr,bench_idle_to_ns,130894
 siaya_cr,bench_spectrum_cycles,2960
 siaya_cr,bench_symbol_rate_msps,480.02
-siaya_cr,cell_area_um2,576302
+siaya_cr,cell_area_um2,586492
 siaya_cr,core_area_um2,2.07372e+06
 siaya_cr,die_area_um2,2.13789e+06
-siaya_cr,excepted_endpoints,36
-siaya_cr,exceptions,7
-siaya_cr,hold_slack_ns,0.086907
+siaya_cr,excepted_endpoints,20
+siaya_cr,exceptions,8
+siaya_cr,hold_slack_ns,0.065378
 siaya_cr,max_delays_ns,24.999
 siaya_cr,period_ns,8.333
-siaya_cr,power_mw,34.9587
-siaya_cr,setup_slack_ns,0.846208
-siaya_cr,synth_cells,36905
-siaya_cr,timed_endpoints,16043
-siaya_cr,wire_length_um,1.87993e+06
+siaya_cr,power_mw,35.7765
+siaya_cr,setup_slack_ns,0.869422
+siaya_cr,synth_cells,37126
+siaya_cr,timed_endpoints,16128
+siaya_cr,wire_length_um,1.90131e+06
