@@ -75,11 +75,33 @@ stage that measures them.
      -
      - 0
      - 1,128,414 µm², 54%
+   * - r06
+     - GDS and whole sign-off after the second review (record figures of r04)
+     - 122e956
+     - +0.869
+     - 0
+     - +0.065 (fast)
+     - none
+     - 0
+     - 1,138,604 µm², 55%
+
+   * - r07
+     - ``make signoff`` from a clean checkout
+     - b25e7ef
+     - +0.869
+     - 0
+     - +0.065 (fast)
+     - none
+     - 0
+     - 1,138,604 µm², 55%
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
 ``r03_layout.rst`` (clock tree, routing and finish, with sign-off's figures),
 ``r04_signoff.rst`` (whole sign-off runs and the own measurements, and r05,
-the rebuild from a clean checkout). The
-placement picture is ``r01_place.png``. ``signoff.csv`` holds the figures of the
+the rebuild from a clean checkout), ``r06_review_fixes.rst`` (reset sampling,
+the clock pin spread, the lock clear and the global router's reserve in the
+macro row, with the RC correlation attempts, and r07, the rebuild from a
+clean checkout). The placement pictures are
+``r01_place.png`` and ``r06_place.png``. ``signoff.csv`` holds the figures of the
 last whole sign-off run, which its record check compares.
