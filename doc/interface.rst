@@ -95,7 +95,10 @@ present at the third rising ``clk`` edge at which ``rst_n`` is high.
 also falls at the end of a pass: when no group has been taken at ``G``
 consecutive rising edges, with ``G`` = max(``ABORT_GAP``, 4), the flag is low
 from the fifth edge after the last of them, and the next lock window starts
-empty. ``ABORT_GAP`` = 0 keeps the flag and the window through any gap.
+empty. ``ABORT_GAP`` = 0 keeps the flag and the window through any gap. A new
+``ABORT_GAP`` that reaches the core during a gap applies to the count of idle
+edges so far: the clear comes when that count reaches the new ``G``, and not in
+that gap if the count is already past it.
 
 Register map
 ------------
