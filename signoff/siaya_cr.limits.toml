@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # ceiling: twice the planned 31,000
+cells = 62000                  # twice the estimate of 31,000 placed cells
 
 [limits]
 ir_drop_pct = 3
@@ -66,6 +66,12 @@ input_ns = [0.0, 16.0]         # tester
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# OUTLINE
+# Fixed at RTL freeze: 52% utilization at 1.5:1 gives a core of 1764.00 x 1175.58 um, a die of 1784.16 x 1198.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 2137900
 
 # THROUGHPUT
 [[goal]]
