@@ -1,59 +1,4 @@
-include = "signoff/siaya_cr.limits.toml"
-design = "design.json"
-related_clocks = [["clk", "axil_clk"]]
-
-[files]
-synth = "build/synth/siaya_cr.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into 8 chains after global placement"
-
-# RESETS
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses every cr_reset_sync, so the tester drives the flops' resets directly"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axil_rst_n"]
-modes = ["func"]
-reason = "sampled by a two-flop cr_reset_sync with no asynchronous clear in each clock, so it takes effect and ends at a clock edge"
-
-# LOCKUP LATCHES
-[[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock to the other"
+include = "signoff/siaya_cr_common.toml"
 
 # DECKS
 # The kit's extra rules run on one core and take over an hour at this size; a release of over 10,000
@@ -61,8 +6,3 @@ reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock
 [decks]
 extra_rules = false
 
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "every register is a 32-bit word, and the interface ignores the byte offset in address bits 1:0"
