@@ -458,6 +458,25 @@ enables and the reset synchronizers stay on the free branch. In the
 enables, and the handshake logic runs free. Below the root gates, leaf gates
 on pipeline and register enables take the rest.
 
+The two enables (``track_enable`` and ``est_enable`` in ``siaya_cr``) follow
+these rules, which the gate bench checks (tb/README.rst):
+
+- In core reset both enables are high, from the second rising ``clk`` edge at
+  which ``rst_n`` is low until the first edge after the core leaves reset.
+  Registers that clear on a clock edge, such as the peak search, are then
+  cleared during the reset.
+- A configuration reload holds the tracking enable high until the gated branch
+  has had one edge. After a write to ``CTRL``, ``LOOP_GAIN``, ``RING``,
+  ``LOCK_CFG`` or ``EST_CFG`` with no traffic, the tracking enable is high at
+  one edge or more, and the first such edge comes no later than 8 ``clk``
+  edges after the write response.
+- Otherwise an enable is high only while one of its wake-up terms above is
+  true. With no valid group taken for 10 ``clk`` edges and no load, reload or
+  register write in that time, the tracking enable is low. With the estimator
+  idle for 10 ``clk`` edges (``EST_BUSY`` low) and no ``START``, window access
+  or continuous run in that time, the estimator enable is low. Both stay low
+  through the idle window until a wake-up term returns.
+
 All gates are ``cr_clock_gate``, which wraps ``sg13g2_slgcp_1`` with its test
 enable on ``scan_en``. The kit marks its gating cells as not for synthesis, so
 they are instantiated and never inferred from the kit's defaults.
