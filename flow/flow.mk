@@ -142,10 +142,33 @@ reset-paths-selftest: $(RESET_NETLIST)
 floorplan-check: $(PNR_DIR)/2_place.odb
 	@$(PNR_ENV) CHECK_LAYOUT=$(PNR_DIR)/2_place.odb $(PNR) scripts/check_floorplan.tcl
 
-layout-image: $(PNR_DIR)/2_place.png
+layout-image: $(PNR_DIR)/2_place.png $(PNR_DIR)/final.png
 
 $(PNR_DIR)/2_place.png: $(PNR_DIR)/2_place.odb scripts/layout_image.py
 	@echo "layout picture: $@"
 	@$(PYTHON) scripts/layout_image.py $(PNR_DIR)/2_place.def $@ --width 720 \
 	  $(addprefix --lef ,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(wildcard $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_*.lef))
 	@ls -l $@
+
+# Routed block from its GDS: macros outlined, grid on Metal5 and TopMetal1, wiring on Metal2 to Metal5
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.gds scripts/routed_image.py
+	@echo "layout picture: $@"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/routed_image.py $< $@ --width 720 $(addprefix --macro ,$(MACROS))
+	@ls -l $@
+
+# WORST PATHS
+# The ten worst setup paths at the slow corner and hold paths at the fast corner, each endpoint once, on the
+# parasitics that the last sign-off run extracted from the final layout
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/siaya_cr/parasitics
+WORST_PATHS = $(BUILD)/worst_paths
+
+.PHONY: worst-paths
+worst-paths: $(PNR_DIR)/final.odb
+	@mkdir -p $(WORST_PATHS)
+	@$(PNR_ENV) CORNER=slow SIDE=max SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef LAYOUT=$(PNR_DIR)/final.odb \
+	  REPORT=$(WORST_PATHS)/setup_slow.tsv $(PNR) scripts/worst_paths.tcl > $(WORST_PATHS)/setup_slow.log 2>&1 \
+	  || { tail -n 5 $(WORST_PATHS)/setup_slow.log; exit 1; }
+	@$(PNR_ENV) CORNER=fast SIDE=min SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef LAYOUT=$(PNR_DIR)/final.odb \
+	  REPORT=$(WORST_PATHS)/hold_fast.tsv $(PNR) scripts/worst_paths.tcl > $(WORST_PATHS)/hold_fast.log 2>&1 \
+	  || { tail -n 5 $(WORST_PATHS)/hold_fast.log; exit 1; }
+	@for table in setup_slow hold_fast; do echo "$$table"; column -t -s "$$(printf '\t')" $(WORST_PATHS)/$$table.tsv; done

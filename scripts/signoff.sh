@@ -47,6 +47,8 @@ step scan-shift make scan-shift NETLIST=$final
 step reset-x make xcheck NETLIST=$final
 step rc-correlation make rc-correlation
 step stage-margins make stage-margins
+step worst-paths make worst-paths
+step pictures make layout-image
 # Power takes the nominal extraction that the margin step leaves behind
 step idle-power make idle-power POWER_SPEF=build/stage_margins/final_nominal.spef
 
