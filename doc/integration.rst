@@ -3,46 +3,102 @@ Integration notes
 
 Siaya-CR is delivered as one hardened block, ``siaya_cr``, for the two slices
 of the demodulator (one per polarization). These notes give what the chip top
-needs to place, connect, time and power it. Ports and registers are specified
-in interface.rst.
+must meet and what it may assume when it places, connects, times, powers,
+fills and tests the block. Ports and registers are specified in interface.rst.
+Figures come from run r08 unless a row names another.
 
 Outline and pins
 ----------------
 
-The die is 1,784.16 × 1,198.26 µm with a core of 1,764.00 × 1,175.58 µm (run
-r01). The outline is fixed at RTL freeze and may move slightly until then.
+The die is 1,784.16 × 1,198.26 µm (2,137,888 µm²) with a core of
+1,764.00 × 1,175.58 µm, a 1.5:1 rectangle. The outline was fixed at RTL freeze
+and is held by the specification's limits (die area at most 2,137,900 µm²).
+The core sits 10.08 µm inside the die on the west and east and 11.34 µm on the
+north and south, and no cell of the block is placed in that margin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 34 10 12 44
 
    * - pins
      - edge
+     - layer
      - notes
-   * - ``s_axis_*``, ``scan_in[7:0]``
+   * - ``s_axis_tvalid``, ``s_axis_tdata[79:0]``, ``scan_in[7:0]``
      - west
-     - from timing recovery
-   * - ``m_axis_*``, ``scan_out[7:0]``
+     - Metal3
+     - from timing recovery, 89 pins
+   * - ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tdata[79:0]``, ``scan_out[7:0]``
      - east
-     - to the demapper
+     - Metal3
+     - to the demapper, 90 pins
    * - ``s_axil_*``
      - north
-     - from the register fabric
-   * - ``clk``, ``rst_n``, ``axil_clk``, ``axil_rst_n``
+     - Metal4
+     - from the register fabric, 106 pins
+   * - ``clk``, ``rst_n``, ``axil_clk``, ``axil_rst_n``, ``scan_en``, ``scan_mode``
      - north, middle
-     -
-   * - ``scan_en``, ``scan_mode``
-     - north
-     -
+     - Metal4
+     - 6 pins
+   * - ``VDD``, ``VSS``
+     - over the core
+     - TopMetal1
+     - 18 and 19 straps, below
 
-Signal pins are on Metal3 (west and east edges) and Metal4 (north edge).
+No pin is on the south edge, so the block may abut other blocks there.
+
+Layers and keep-outs
+--------------------
+
 Signals inside the block use Metal1 to Metal5. The supply grid uses Metal5 and
-TopMetal1, and the supply pins ``VDD`` and ``VSS`` are TopMetal1 straps. The
-block uses no TopMetal2, which belongs to the chip: the top joins the block's
-TopMetal1 straps from TopMetal2.
+TopMetal1. TopMetal2 is the chip's, and the block draws nothing on it. The LEF
+abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
+routes over the block on TopMetal2 alone. Chip cells and wires stay outside the
+outline on every other layer. The chip's wires reach each signal pin from
+outside the outline on the pin's own layer. We assume a channel at least
+20 µm wide, free of chip cells, along the west, east and north edges, so that
+the 291 signal pins can be reached without detours.
 
-Clocks and resets
------------------
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are the block's only supplies (1.2 V nominal). Each is a
+set of TopMetal1 straps, 4 µm wide at a pitch of 100.8 µm, that run north to
+south over the full core height (18 for ``VDD``, 19 for ``VSS``). The chip
+joins them from its own TopMetal2 straps, which run east to west across the
+block, with TopVia2 arrays at every crossing. The SRAMs' supplies are joined
+to the same straps inside the block.
+
+The specification allows 3% static drop per rail from the chip's supply pins to
+any cell. The block and the chip grid share it, since their drops add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - part
+     - share
+     - figure
+   * - block, from its TopMetal1 pins to the cells
+     - 0.5% (6 mV)
+     - 0.097% on ``VDD``, 0.062% on ``VSS`` (1.17 mV), fed along every strap
+   * - chip, from its supply pins to the block's TopMetal1 pins
+     - 2.5% (30 mV)
+     - the chip's own analysis
+
+The block's figure comes from sign-off at the sustained workload, 35.8 mW at
+the typical corner (29.8 mA per rail), with each strap fed along its whole
+length. The chip feeds the straps only where TopMetal2 crosses them. A strap
+carries about 1.7 mA, spread along 1,176 µm, and TopMetal1 has 0.021 Ω per
+square. Crossings every 200 µm then add about 0.04 mV at the middle of a span,
+and a strap fed at its two ends alone adds about 1.3 mV. Both are estimates by
+hand for a lone strap, which ignore the Metal5 straps that share current
+between neighbours, and stay well inside the block's share. A strap fed from
+one end only would add about 5 mV, so every strap needs crossings along its
+length.
+
+Clocks
+------
 
 ``axil_clk`` must be ``clk`` divided by two from the same source, with its
 rising edges on every other rising edge of ``clk``. Every crossing inside the
@@ -53,55 +109,158 @@ corner. The block's constraints add these 0.3 ns to the uncertainty of every
 path between the two clocks. The block's own skew target (0.6 ns) covers only
 its trees.
 
-Both resets are active low and may change at any time. The block samples each
-of them with two-stage synchronizers in both clocks, so a reset takes effect
-at the second clock edge after it falls and ends at the second edge after it
-rises. Both clocks must run while either reset is low, and a reset must stay
-low for at least two ``axil_clk`` cycles (33.3 ns).
+The block's trees add the insertion delays below from each clock pin to the
+registers (mean arrival, sign-off). The top balances its own registers that
+talk to the block's ports against these figures, which the Liberty views carry
+as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical
+     - fast (1.32 V, −40 C)
+   * - ``clk``
+     - 1.512 ns
+     - 0.973 ns
+     - 0.667 ns
+   * - ``axil_clk``
+     - 1.371 ns
+     - 0.865 ns
+     - 0.591 ns
+
+Resets
+------
+
+Both resets are active low and may change at any time, in any order. The block
+samples each with two-stage synchronizers in both clocks, so a reset takes
+effect at the second clock edge after it falls and ends at the second edge
+after it rises. Both clocks must run while either reset is low, and a reset
+must stay low for at least two ``axil_clk`` cycles (33.3 ns).
+
+No order is required between the two. At power-up we expect both to be held
+low until both clocks run, and then released together or in either order.
+Either may later be pulsed alone: a core reset keeps the registers, and a
+register reset leaves the tracking path running (interface.rst, Reset of one
+domain alone). The first AXI4-Lite access after ``axil_rst_n`` rises is
+accepted at the third ``axil_clk`` edge, and the first symbol group after
+``rst_n`` rises is taken at the third ``clk`` edge. With ``scan_mode`` high the
+synchronizers are bypassed, and the tester drives the flops' resets directly.
 
 Timing budgets at the ports
 ---------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 12 24 40
 
    * - ports
+     - mode
      - budget
      - counted from
    * - ``s_axis_*`` inputs
+     - func
      - 3.3 ns after ``clk``
      - the mean clock arrival at the block's registers
    * - ``m_axis_*`` outputs
+     - func
      - 3.8 ns before ``clk``
      - the same
    * - ``s_axil_*``
+     - func
      - 9.2 ns of the 16.666 ns ``axil_clk``
      - the same
    * - other inputs and outputs
+     - func
      - 40% of the period
      - the same
-   * - scan ports, shift mode
+   * - every port
+     - shift
      - 16 ns of 40 ns
      - the tester clock
 
 Drivers assumed at the inputs are ``sg13g2_buf_4`` (``sg13g2_buf_2`` on the
 AXI4-Lite inputs), and loads are 10 fF, 20 fF on ``m_axis_*`` and 30 fF on
-``s_axil_*``.
-
-Power
------
-
-IR drop is budgeted at 3% (36 mV) per rail inside the block. The chip's own
-drop to the block's TopMetal1 pins comes on top and is shared out between the
-levels.
+``s_axil_*``. Inputs are held for hold checks from 0 ns after the clock edge.
 
 Test
 ----
 
-Scan shift runs at 25 MHz with both clock ports driven by the tester clock,
-``scan_en`` and ``scan_mode`` high. Eight chains of 411 or 412 flops connect
-``scan_in[i]`` to ``scan_out[i]``. In functional use ``scan_en`` and
-``scan_mode`` must be tied low. ``scan_out`` then shows the last flop of each
-chain, which may be a datapath flop without reset, so it has no defined value
-in functional mode and must not be used there.
+Scan shift runs at 25 MHz with both clock ports driven by the tester clock, and
+``scan_en`` and ``scan_mode`` high. Eight chains of 413 or 414 flops (3,308 in
+all) connect ``scan_in[i]`` to ``scan_out[i]``. Chain 6 holds flops of both
+clocks and passes from ``clk`` to ``axil_clk`` once, through a lockup latch
+(``sg13g2_dllrq_1``). Every clock gate is open while ``scan_en`` is high. In
+functional use ``scan_en`` and ``scan_mode`` must be tied low. ``scan_out``
+then shows the last flop of each chain, which may be a datapath flop without
+reset, so it has no defined value in functional mode and must not be used
+there.
+
+Metal fill and density
+----------------------
+
+The chip fills and checks density, not the block. Density windows of the kit's
+rules span the block's edge, and the TopMetal2 that must be filled is the
+chip's, so fill is drawn once on the merged chip GDS. The block's GDS holds no
+fill. Its own densities are below the kit's minimum on every metal layer
+(measured on the GDS of run r08 with ``scripts/layer_density.py``, windows of
+800 µm at a 400 µm step):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - layer
+     - global
+     - window min
+     - window max
+     - kit rule (global)
+   * - Activ
+     - 31.8%
+     - 30.9%
+     - 33.7%
+     - 35% to 55%, windows 25% to 65%
+   * - GatPoly
+     - 21.6%
+     - 19.8%
+     - 22.4%
+     - at least 15%
+   * - Metal1
+     - 25.3%
+     - 25.0%
+     - 27.0%
+     - 35% to 60%
+   * - Metal2
+     - 15.0%
+     - 12.6%
+     - 20.9%
+     - 35% to 60%
+   * - Metal3
+     - 18.2%
+     - 15.9%
+     - 23.8%
+     - 35% to 60%
+   * - Metal4
+     - 15.4%
+     - 12.2%
+     - 23.7%
+     - 35% to 60%
+   * - Metal5
+     - 10.7%
+     - 10.7%
+     - 13.4%
+     - 35% to 60%
+   * - TopMetal1
+     - 7.7%
+     - 7.9%
+     - 7.9%
+     - 25% to 70%
+
+The chip's fill must therefore reach inside the outline on Activ, GatPoly and
+Metal1 to TopMetal1, keeping the kit's spacing to the block's shapes. The LEF's
+obstructions bar the chip's router there, not its fill. The block's timing was
+extracted without fill, and fill adds coupling capacitance. Setup holds by
+0.87 ns, but hold at the fast corner holds by only 0.065 ns, so the chip must
+extract the filled block again and repeat its hold check.
