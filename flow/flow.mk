@@ -157,18 +157,12 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.gds scripts/routed_image.py
 	@ls -l $@
 
 # WORST PATHS
-# The ten worst setup paths at the slow corner and hold paths at the fast corner, each endpoint once, on the
-# parasitics that the last sign-off run extracted from the final layout
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/siaya_cr/parasitics
-WORST_PATHS = $(BUILD)/worst_paths
+# The ten worst setup endpoints at the slow corner and hold endpoints at the fast corner, over both modes, as the
+# last sign-off run timed them on the final layout
+SIGNOFF_TIMING ?= $(BUILD)/signoff/siaya_cr/timing
 
 .PHONY: worst-paths
-worst-paths: $(PNR_DIR)/final.odb
-	@mkdir -p $(WORST_PATHS)
-	@$(PNR_ENV) CORNER=slow SIDE=max SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef LAYOUT=$(PNR_DIR)/final.odb \
-	  REPORT=$(WORST_PATHS)/setup_slow.tsv $(PNR) scripts/worst_paths.tcl > $(WORST_PATHS)/setup_slow.log 2>&1 \
-	  || { tail -n 5 $(WORST_PATHS)/setup_slow.log; exit 1; }
-	@$(PNR_ENV) CORNER=fast SIDE=min SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef LAYOUT=$(PNR_DIR)/final.odb \
-	  REPORT=$(WORST_PATHS)/hold_fast.tsv $(PNR) scripts/worst_paths.tcl > $(WORST_PATHS)/hold_fast.log 2>&1 \
-	  || { tail -n 5 $(WORST_PATHS)/hold_fast.log; exit 1; }
-	@for table in setup_slow hold_fast; do echo "$$table"; column -t -s "$$(printf '\t')" $(WORST_PATHS)/$$table.tsv; done
+worst-paths:
+	@mkdir -p $(BUILD)/worst_paths
+	@python3 scripts/worst_paths.py $(SIGNOFF_TIMING) > $(BUILD)/worst_paths/worst_paths.tsv
+	@column -t -s "$$(printf '\t')" $(BUILD)/worst_paths/worst_paths.tsv
