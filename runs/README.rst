@@ -95,6 +95,16 @@ stage that measures them.
      - 0
      - 1,138,604 µm², 55%
 
+   * - r08
+     - ``make signoff`` with the outline goal, and the kit's extra DRC rules
+     - 31b9fd2
+     - +0.869
+     - 0
+     - +0.065 (fast)
+     - none
+     - 0
+     - 1,138,604 µm², 55%
+
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
 ``r03_layout.rst`` (clock tree, routing and finish, with sign-off's figures),
