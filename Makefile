@@ -127,18 +127,74 @@ scan-shift-selftest:
 	scripts/scan_shift_selftest.sh $(NETLIST) $(SCAN_REPORT)
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the routed block
+# Every view of the routed block for the chip top, made from final.odb and final.gds alone. Each corner's
+# Liberty and each mode's SDC is written in a session of its own (flow/handoff.tcl).
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+HANDOFF_SCRIPTS = flow/common.tcl flow/handoff.tcl
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/siaya_cr_$(corner).spef)
+HANDOFF_PHYSICAL = $(HANDOFF_DIR)/siaya_cr.lef $(HANDOFF_DIR)/siaya_cr.v $(HANDOFF_DIR)/siaya_cr_pg.v
+HANDOFF_VIEWS = $(HANDOFF_DIR)/siaya_cr.gds $(HANDOFF_PHYSICAL) $(HANDOFF_SPEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/siaya_cr_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/siaya_cr_$(mode).sdc) \
+  $(HANDOFF_DIR)/logic_cells.txt $(HANDOFF_DIR)/clock_cells.txt
+
+# Runs one session of flow/handoff.tcl into its log, in the layout tool or the tool given third, and shows
+# the log's end when it fails
+define run_handoff
+	@mkdir -p $(HANDOFF_DIR)/sessions
+	@start=$$(date +%s); status=0; \
+	$(PNR_ENV) $(2) HANDOFF_VIEW=$(1) HANDOFF_DIR=$(HANDOFF_DIR) $(or $(3),$(PNR)) flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/sessions/$(1).log 2>&1 || status=$$?; \
+	echo "handoff $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(HANDOFF_DIR)/sessions/$(1).log; exit 1; fi
+endef
 
 .PHONY: handoff
-handoff: $(PNR_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	@for view in slow typ fast physical; do \
-	    echo "handoff: $$view"; \
-	    $(PNR_ENV) HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl \
-	        > $(HANDOFF_DIR)/$$view.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$$view.log; exit 1; }; \
-	done
-	@ls -l $(HANDOFF_DIR)
+handoff: $(HANDOFF_VIEWS)
+	@scripts/handoff_views.sh $(HANDOFF_VIEWS)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/6_final.odb
+
+$(HANDOFF_PHYSICAL) &: $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS)
+	$(call run_handoff,physical)
+
+# Parasitics come from the DEF in OpenROAD, the extraction that sign-off runs
+$(HANDOFF_SPEF) &: $(PNR_DIR)/final.def $(HANDOFF_SCRIPTS)
+	$(call run_handoff,parasitics,,$(OPENROAD))
+
+$(HANDOFF_DIR)/siaya_cr_%.lib: $(HANDOFF_DIR)/siaya_cr_%.spef $(PNR_DIR)/final.odb $(FUNC_SDC) $(HANDOFF_SCRIPTS)
+	$(call run_handoff,$*,FLOW_SDC=$(FUNC_SDC))
+
+$(HANDOFF_DIR)/siaya_cr_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS)
+	$(call run_handoff,$*,FLOW_SDC=$<)
+
+# final.gds already holds the kit's cell and SRAM layouts (scripts/merge_gds.py)
+$(HANDOFF_DIR)/siaya_cr.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%_cells.txt: $(TECH_DIR)/%_cells.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# HAND-OFF CHECKS
+# Each view read once as the chip top reads it: the LEF and GDS in a top floorplan, the Liberty in a timing
+# run of a top against the flat block, each SDC in a session that lacks the files of this machine.
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+OPENROAD = openroad -no_init -no_splash -exit
+HANDOFF_CHECK_ENV = PNR="$(PNR)" OPENROAD="$(OPENROAD)" PYTHON="$(PYTHON)" KLAYOUT_PYTHON="$(KLAYOUT_PYTHON)" \
+  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map HANDOFF_LAYOUT=$(PNR_DIR)/final.odb FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  HANDOFF_VIEWS="$(notdir $(HANDOFF_VIEWS))"
+
+.PHONY: handoff-check handoff-check-selftest
+handoff-check: handoff
+	@$(HANDOFF_CHECK_ENV) scripts/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
+
+# Each check must reject a faulty copy of the views, made for it, with exit 1 and its own finding
+handoff-check-selftest: handoff
+	@$(HANDOFF_CHECK_ENV) scripts/handoff_selftest.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
 # LAYOUT MEASUREMENTS
 # Idle standard-cell power against the sustained workload (at most 15%), from gate-level runs of the bench on

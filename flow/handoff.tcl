@@ -1,24 +1,78 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# Hand-off views of the routed block. One session for each Liberty corner, because with several corners
-# loaded a view takes the slow clock-to-output and hides hold at the chip top.
-set view [expr {[info exists ::env(HANDOFF_VIEW)] ? $::env(HANDOFF_VIEW) : "physical"}]
+set view [expr {[info exists ::env(HANDOFF_VIEW)] ? $::env(HANDOFF_VIEW) : "physical"}]  ;# or a corner, or a mode
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
-file mkdir $handoff_dir
+set session_dir $handoff_dir/sessions
+file mkdir $handoff_dir $session_dir
 require_file $pnr_dir/final.odb
 
-# VIEWS OF ONE CORNER
-if {$view ne "physical"} {
+# Capacitance of each extraction corner against nominal, as sign-off writes it into its SPEF files.
+# Sign-off's minimum RC is 0.88 of nominal, one point under the 0.89 that corner_cap_scale gives the
+# flow's estimates, so the views take sign-off's figure.
+set spef_cap_unit {slow 1.12 typ 1 fast 0.88}
+
+proc corner_spef {corner} {
+  global handoff_dir
+  return $handoff_dir/siaya_cr_$corner.spef
+}
+
+# PHYSICAL VIEWS AND NETLISTS
+if {$view eq "physical"} {
+  read_db $pnr_dir/final.odb
+
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/siaya_cr.lef
+
+  # Fill cells hold no device, so both netlists leave them out, as final.v does
+  write_verilog -remove_cells $fill_cells $handoff_dir/siaya_cr.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff_dir/siaya_cr_pg.v
+
+  exit 0
+}
+
+# PARASITICS
+# Extracted in OpenROAD from the DEF, as sign-off extracts. The layout tool's own extraction of the database
+# gave 3.4% more capacitance, which made fast-corner hold at the top 13 ps better than sign-off's.
+if {$view eq "parasitics"} {
+  require_file $pnr_dir/final.def
+  read_physical_views
+  read_def $pnr_dir/final.def
+
+  # One nominal extraction with the LEF's via resistances; the other corners scale its capacitance unit
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $extraction_rules
+  set nominal $session_dir/nominal.spef
+  write_spef $nominal
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if {[string first "*D_NET" $text] < 0 || [string first "*C_UNIT 1 PF" $text] < 0} {
+    flow_fail "extraction wrote no routed net with a unit of 1 pF to $nominal"
+  }
+  dict for {corner unit} $spef_cap_unit {
+    set handle [open [corner_spef $corner] w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $unit PF"] $text]
+    close $handle
+  }
+  file delete $nominal
+  exit 0
+}
+
+# TIMING MODEL OF ONE CORNER
+# Each corner has a session of its own: with several corners loaded, every model takes the slow
+# clock-to-output, which hides hold misses at the chip top.
+if {[dict exists $corner_views $view]} {
   lassign [dict get $corner_views $view] cell_view sram_view
   read_liberty $kit_dir/sg13g2_stdcell/lib/$cell_view.lib
   foreach master $sram_masters {
     read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_view.lib
   }
   read_db $pnr_dir/final.odb
+  require_file [corner_spef $view]
+  read_spef [corner_spef $view]
 
-  # The model is written from the constraints without their driving cells, which would
-  # otherwise add the port driver's delay to every arc of the model
-  set model_sdc $handoff_dir/model_$view.sdc
+  # A driving cell on the ports would add its delay to every arc of the model
+  require_file $sdc_file
+  set model_sdc $session_dir/model_$view.sdc
   set source_handle [open $sdc_file]
   set target_handle [open $model_sdc w]
   foreach line [split [read $source_handle] "\n"] {
@@ -31,20 +85,45 @@ if {$view ne "physical"} {
   set ::clock_tree_built 1
   read_sdc $model_sdc
 
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
   write_timing_model -library_name siaya_cr_$view $handoff_dir/siaya_cr_$view.lib
   exit 0
 }
 
-# PHYSICAL VIEWS
-read_timing_views
-read_db $pnr_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
+# CONSTRAINTS OF ONE MODE
+# Written after reading the mode's SDC with every corner's parasitics, so that the reference pin of each
+# port delay is the register nearest the mean clock arrival at all three corners.
+if {$view in {func shift}} {
+  set corners [dict keys $spef_cap_unit]
+  read_corner_views $corners
+  read_db $pnr_dir/final.odb
+  foreach corner $corners {
+    require_file [corner_spef $corner]
+    read_spef -corner $corner [corner_spef $corner]
+  }
+  require_file $sdc_file
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set mode_sdc $handoff_dir/siaya_cr_$view.sdc
+  write_sdc $mode_sdc
 
-write_abstract_lef -bloat_occupied_layers $handoff_dir/siaya_cr.lef
-write_verilog $handoff_dir/siaya_cr.v
-write_sdc $handoff_dir/siaya_cr.sdc
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $handoff_dir/siaya_cr.spef
-file copy -force $pnr_dir/final.gds $handoff_dir/siaya_cr.gds
+  # With several corners loaded the writer names the slow library in each set_driving_cell, which a
+  # session at another corner cannot find. The cell name alone serves every corner.
+  set handle [open $mode_sdc]
+  set text [read $handle]
+  close $handle
+  set handle [open $mode_sdc w]
+  puts -nonewline $handle [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+  close $handle
+
+  # Sign-off counts port delays from registers only, never from a macro's clock pin
+  set block [ord::get_db_block]
+  foreach {- pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      flow_fail "port delays of $mode_sdc count from $pin, which is no register's clock pin"
+    }
+  }
+  exit 0
+}
+
+flow_fail "unknown hand-off view $view"

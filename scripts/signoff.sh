@@ -49,6 +49,8 @@ step rc-correlation make rc-correlation
 step stage-margins make stage-margins
 step worst-paths make worst-paths
 step pictures make layout-image
+step handoff-check make handoff-check
+step handoff-selftest make handoff-check-selftest
 # Power takes the nominal extraction that the margin step leaves behind
 step idle-power make idle-power POWER_SPEF=build/stage_margins/final_nominal.spef
 
