@@ -264,3 +264,124 @@ obstructions bar the chip's router there, not its fill. The block's timing was
 extracted without fill, and fill adds coupling capacitance. Setup holds by
 0.87 ns, but hold at the fast corner holds by only 0.065 ns, so the chip must
 extract the filled block again and repeat its hold check.
+
+Hand-off views
+--------------
+
+The chip takes every view of the block from the repository. ``make handoff``
+builds them into ``build/handoff/`` from the routed database
+(``build/pnr/final.odb`` and its DEF) and the GDS made from it, in about 30 s, and fails
+on a missing or empty view. Each corner's Liberty and each mode's SDC is
+written in a session of its own. ``make handoff-check`` then reads every view
+once as the chip does (about 90 s), and ``make handoff-check-selftest`` shows
+that each of its checks rejects a faulty copy (run record
+``runs/handoff_views.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - view
+     - made by
+     - corner or mode
+     - checked by
+   * - ``siaya_cr.gds``
+     - a copy of ``final.gds``, in which the GDS merge has already replaced
+       every abstract with the kit's cell and SRAM layout
+     - all
+     - placed in a top cell in KLayout at the floorplan's location; pin
+       shapes, labels and outline compared with the LEF
+   * - ``siaya_cr.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, antenna data included
+     - all
+     - placed as a macro in a top floorplan, with ``check_placement`` and a
+       global route to every pin; antenna areas compared with the kit's LEFs
+       over the database's connectivity
+   * - ``siaya_cr_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``write_timing_model`` on the corner's SPEF, from ``func.sdc`` without
+       its ``set_driving_cell`` lines
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, −40 C);
+       func mode
+     - a top timed against the flat block at each corner; pins compared with
+       the LEF and netlists
+   * - ``siaya_cr.v``
+     - ``write_verilog``, fill cells left out
+     - all
+     - flat timing of the block; ports compared with the LEF
+   * - ``siaya_cr_pg.v``
+     - the same with ``-include_pwr_gnd``, for LVS at the chip top
+     - all
+     - ports and supply ports compared with the LEF
+   * - ``siaya_cr_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - one extraction at nominal in OpenROAD from ``final.def``, as sign-off
+       extracts, written with a capacitance unit of 1.12, 1 and 0.88 pF
+     - maximum RC, nominal, minimum RC
+     - flat timing of the netlist at its corner
+   * - ``siaya_cr_func.sdc``, ``siaya_cr_shift.sdc``
+     - ``write_sdc`` after reading ``constraints/func.sdc`` or ``shift.sdc``
+       with all three corners' parasitics
+     - func, shift
+     - read with ``/opt/signoff`` hidden, and timed against the committed
+       SDC at each corner
+   * - ``logic_cells.txt``, ``clock_cells.txt``
+     - copies of the technology set-up's lists
+     - all
+     - present and not empty
+
+The committed SDCs count the port budgets from the mean clock arrival at the
+block's registers, which a procedure installed with sign-off finds. The
+hand-off SDCs name the register that it chose instead, as a reference pin, so
+they read anywhere. With the three corners loaded the choice is the register
+nearest the mean at all of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 16 16 16
+
+   * - clock
+     - reference register
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - ``u_est.u_accumulator.square_q[19]$_DFF_P_``
+     - 1.392–1.599 ns
+     - 0.893–1.032 ns
+     - 0.610–0.708 ns
+   * - ``axil_clk``
+     - ``u_regs.lock_window[3]$_DFFE_PP1P_``
+     - 1.272–1.430 ns
+     - 0.793–0.894 ns
+     - 0.535–0.605 ns
+
+The figures are the early and late clock arrival at that register after the
+block's clock pin. The Liberty cannot name the register, so a top that times
+the block by its Liberty adds the late arrival to each ``-max`` budget of an
+input and the early one to each ``-min`` budget, and takes the same figures off
+the output budgets, as OpenSTA (sign-off's timer) reads a reference pin. With
+that, the top saw the slack of every ``s_axis_``,
+``m_axis_`` and ``s_axil_`` port group within 2.7 ps of the flat block's, at
+every corner, setup and hold. Single AXI4-Lite inputs read up to 35 ps worse
+in hold at the top, because the model pairs the shortest data path of one
+register with the latest clock of another. ``rst_n`` and ``axil_rst_n`` read
+up to 1.27 ns better at the top. Their bound inside the block
+(``set_max_delay -ignore_clock_latency``) has no form in Liberty, so the chip
+keeps their budget of 40% of the period itself.
+
+The other checks found the views consistent. Every one of the 60 cell types
+of the netlist has its layout in the GDS, and its 293 pins (328 shapes) and
+outline agree with the LEF to the database unit. The LEF obstructs Metal1 to
+TopMetal1 over the whole outline, so a pin moved 200 µm inside could not be
+reached by the top's router. The gate areas of 156 inputs and the diffusion
+areas of 131 outputs equal the sums over the cell pins that their nets reach
+in the database, with the areas taken from the kit's cell and SRAM LEFs. The
+four unread address bits (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``) reach no
+gate and carry none. The SDCs read without ``/opt/signoff`` and time the
+block as the committed ones do, apart from the reference register. At the
+typical corner that register gives the ``axil_clk`` hold paths 9.4 ps more
+slack than sign-off's own choice, and at the slow corner 2.7 ps.
+
+Two points remain for the chip. The Liberty gives the cells' area
+(1,895,564 µm²), not the outline's (2,137,888 µm²). The power connection from
+TopMetal2, detailed routing to the pins, and LVS, DRC and antenna checks at the
+chip top were not tried.
