@@ -309,6 +309,36 @@ Where requests meet
    * - access in the first cycle after ``rst_n`` rises
      - plain registers as usual. A window access answers SLVERR until the core is out of reset (two ``clk`` edges), then completes normally
 
+Outcomes left free
+------------------
+
+These outcomes are free within the bounds given, and a design may take any of
+them. Software and the chip must not depend on one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - free outcome
+   * - the core's configuration copy taking a written value
+     - any ``clk`` edge from the one after the write is accepted up to 4
+       ``clk`` cycles after its response
+   * - the core taking a new ``TW_ADDR`` or ``SP_ADDR`` value
+     - any ``clk`` edge before the core serves the next window access, which
+       always uses the value written last
+   * - the response to a window access while the core is in reset
+     - SLVERR in any ``axil_clk`` cycle up to the bound of 16 above
+   * - the block's state with ``scan_mode`` high
+     - everything but scan shift and capture, including the values that a
+       register reset leaves, since the reset synchronizers are bypassed
+   * - the tracking gate after a configuration reload
+     - open at one edge or more (plan.rst, Clock gating and idle power). No
+       port shows how many.
+   * - a memory's read data and address where no port can see them
+     - the capture buffers' read port while they are written, and the twiddle
+       memory's address while it is not enabled
+
 Reset of one domain alone
 -------------------------
 

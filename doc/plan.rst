@@ -469,7 +469,13 @@ these rules, which the gate bench checks (tb/README.rst):
   has had one edge. After a write to ``CTRL``, ``LOOP_GAIN``, ``RING``,
   ``LOCK_CFG`` or ``EST_CFG`` with no traffic, the tracking enable is high at
   one edge or more, and the first such edge comes no later than 8 ``clk``
-  edges after the write response.
+  edges after the write response. The reload after a core reset comes by the
+  first edge out of reset, and the one after a register reset alone within 4
+  ``clk`` edges of the second ``axil_clk`` edge with ``axil_rst_n`` high. How
+  many edges beyond the first the gate stays open for a reload is free.
+- A pending load of F holds the tracking enable high until F is loaded, within
+  32 ``clk`` edges of the ``F_MANUAL`` write response. A pending window access
+  does the same for the estimator enable.
 - Otherwise an enable is high only while one of its wake-up terms above is
   true. With no valid group taken for 10 ``clk`` edges and no load, reload or
   register write in that time, the tracking enable is low. With the estimator
