@@ -60,3 +60,9 @@ reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is a 32-bit word, and the interface ignores the byte offset in address bits 1:0"
+
+# GATE BENCH
+[[extra_bench]]
+top = "siaya_cr_gate_tb"
+files = ["tb/siaya_cr_gate_tb.sv"]
+plusargs = ["+test=reset_open", "+test=idle_traffic", "+test=idle_run", "+test=reload"]
