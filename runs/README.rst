@@ -105,6 +105,26 @@ stage that measures them.
      - 0
      - 1,138,604 µm², 55%
 
+   * - r09
+     - ``make signoff`` from a clean checkout
+     - 1d08697
+     - +0.869
+     - 0
+     - +0.065 (fast)
+     - none
+     - 0
+     - 1,138,604 µm², 55%
+
+   * - r10
+     - ``signoff run --release`` on the build of r09, release 1.0
+     - 1d08697
+     - +0.869
+     - 0
+     - +0.065 (fast)
+     - none
+     - 0
+     - 1,138,604 µm², 55%
+
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
 ``r03_layout.rst`` (clock tree, routing and finish, with sign-off's figures),
@@ -112,6 +132,10 @@ constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
 the rebuild from a clean checkout), ``r06_review_fixes.rst`` (reset sampling,
 the clock pin spread, the lock clear and the global router's reserve in the
 macro row, with the RC correlation attempts, and r07, the rebuild from a
-clean checkout). The placement pictures are
-``r01_place.png`` and ``r06_place.png``. ``signoff.csv`` holds the figures of the
-last whole sign-off run, which its record check compares.
+clean checkout), ``r08_closure.rst`` (the outline goal, the kit's extra DRC
+rules, metal fill, and the ten worst setup and hold paths),
+``handoff_views.rst`` (the hand-off views and how the chip reads them) and
+``r09_release.rst`` (r09, the rebuild from a clean checkout, and r10, release
+1.0). The placement pictures are ``r01_place.png`` and ``r06_place.png``, and
+the routed block is ``r08_routed.png``. ``signoff.csv`` holds the figures of
+the last whole sign-off run, which its record check compares.
