@@ -127,7 +127,7 @@ release leaves out ran on the same layout in r08, with no marker.
 Two notes of the release run are weaker than a pass reads. The equivalence of
 the routed netlist with the RTL (``rtl``) rests on 20,000 random cycles for
 691 of its 11,442 compare points (squares in ``u_est.u_accumulator``), not on
-a proof. eqcheck proves the placed netlist equal to the RTL and the routed
+a proof. The equivalence tool proves the placed netlist equal to the RTL and the routed
 netlist equal to the placed one (``make equiv-final``, passed). The
 ``crossings`` check takes the reset ports' entries with their written reasons
 and does not verify them. ``make reset-paths`` traces them in the netlist.
