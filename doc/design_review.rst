@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each worked concrete cases
 through it and reported faults with a failing case. Row R12 was found later,
 by sweeps of the reference model. Rows R13 to R15 come from a second review of
-the plan, made in the same way after sign-off. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
+the plan, made in the same way after sign-off. Rows R16 to R25 come from a
+review of the change for release 1.1 (change_1_1.rst), made before its RTL
+patch by a reviewer who had no part in it and was given the requirements, the
+plan, interface.rst and the written change. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
 (``tb/siaya_cr_tb.sv``, selected by ``+test=NAME``) or the flow step that covers
 the row.
 
@@ -163,6 +166,98 @@ the row.
      - ``test=passes``: two passes with different offsets, and gaps of one
        cycle short of the clear and of exactly the clear
 
+   * - R16
+     - The ECO gave a new flop the clock leaf of its nearest neighbour, which
+       could be a register group behind a write-enable gate. With
+       ``lock_lost`` on the ``CTRL`` leaf, a loss inverted the toggle, the
+       sample took it, and ``lock_lost`` got no edge, so the loss was never
+       reported.
+     - high
+     - The ECO takes leaves only from flops whose clock reaches the port
+       through buffers and inverters with no gate on the way, and fails
+       otherwise.
+     - ``flow/eco.tcl`` (CLOCK LEAVES) and its change report, run r11;
+       ``test=lock_lost`` leaves the register port idle between the loss and
+       the read
+   * - R17
+     - Three flops placed by nearest neighbour alone could put both register
+       flops in the one chain that holds every ``axil_clk`` flop, giving 413
+       to 416 flops against the balance of one.
+     - medium
+     - Each new flop joins a chain that is shortest at that point. One
+       ``axil_clk`` flop goes to the end of a ``clk`` chain behind a lockup
+       latch. Chains of 413 and 414 flops, and the ECO fails on more spread.
+     - chain report of run r11 and the scan shift simulation of the ECO's
+       netlist
+   * - R18
+     - "A loss and a clear at one edge leave the bit set" and "a loss between
+       the read and the clear is cleared" gave opposite outcomes for a loss at
+       the ``clk`` edge just before the clear's ``axil_clk`` edge.
+     - medium
+     - Both rules are stated by the loss's set edge, the first ``axil_clk``
+       edge after its ``clk`` edge (interface.rst, Loss of lock).
+     - ``test=lock_lost``, a loss and a clear at one edge
+   * - R19
+     - "Software that must see every loss reads ``LOCK`` in the same word" did
+       not hold: a loss and a relock between a read and its write-back clear
+       leave both bits showing nothing.
+     - medium
+     - The sentence is removed. A loss whose set edge is before the clear edge
+       is cleared with it, as with any write-one-to-clear bit. A count of
+       losses was not taken up, since the change asks for a sticky bit.
+     - interface.rst, Loss of lock
+   * - R20
+     - The bound on ``cells_removed`` (40) seemed below what the other bounds
+       allowed, since every new cell displaces at least one fill cell.
+     - medium
+     - None needed: sign-off's frozen check leaves fill cells out of its
+       figures. The ECO's change report lists the fill that it removed and
+       added.
+     - figures of the ECO's sign-off runs (run r11a: 42 added, 21 removed, 0
+       moved, 141 rerouted)
+   * - R21
+     - The toggle leaves a register reset up to two ``clk`` edges before the
+       register end, so a loss in between was kept although the change said
+       losses during a register reset are dropped.
+     - low
+     - Stated by edge: losses up to the second ``clk`` edge with
+       ``axil_rst_n`` high are dropped, later ones set the bit at the latest
+       one ``axil_clk`` edge after the register domain leaves reset.
+     - ``test=lock_lost``, register reset alone in mid-traffic
+   * - R22
+     - With ``ABORT_GAP`` at 0 the change described a pass end that never
+       happens. The flag stays 1 through a gap, and the first failed window of
+       the next pass sets the bit.
+     - low
+     - Stated in interface.rst (Loss of lock).
+     - ``test=lock_lost``, ``ABORT_GAP`` at 0
+   * - R23
+     - The plan's idle estimate counted about 600 free-branch flops of 6,000,
+       while the chains hold 3,308.
+     - low
+     - Counted on the 1.0 database: 399 of 3,308 flops are on free branches
+       (277 of ``clk`` and 122 of ``axil_clk``). The plan now gives these
+       counts. The estimate stays 8 to 10%, and the measured figure is 7.03%
+       (run r09).
+     - plan.rst, Clock gating and idle power; idle power of run r11
+   * - R24
+     - The clear was tied to the ``s_axil_bvalid`` edge, but no rule said what
+       a read between a write's acceptance and its response returns.
+     - low
+     - A read returns the bit as it stood just before the edge at which its
+       ``s_axil_rvalid`` rises, and a read whose ``rvalid`` rises at the clear
+       edge returns it before the clear.
+     - ``test=lock_lost``, read at the clear edge
+   * - R25
+     - interface.rst still gave ``ID`` version 1, ``STATUS`` as RO and the 1.0
+       reset rules, and the change named no sign-off configuration for the
+       ECO.
+     - low
+     - interface.rst has the 1.1 rows, the write-one-to-clear rule, new rows
+       in Where requests meet and the reset rules. The ECO signs off with
+       ``signoff/siaya_cr_eco.toml``.
+     - ``test=regs`` (``ID``), run r11
+
 Two further cases of the second review did not hold. In the first, the
 estimator's root gate was thought to stop a run's clock once valid ended, so
 that a run would never abort. The gate's enable holds the run's busy flag,
@@ -175,3 +270,11 @@ leaves reset and the core end loads it at its first edge out of reset, and
 ``test=reset_config`` (16APSK, non-default gains and thresholds, ``rst_n``
 alone, then the same input with no configuration write) shows the copy
 reloaded.
+
+The review of the change also worked through cases that showed no fault: each
+reset alone with the toggle and its sample at 1, a loss at or just before the
+edge at which the core reset takes effect, the release of either reset, an
+access in the first cycle after each reset, a clear in core reset, losses on
+and between ``axil_clk`` edges, byte strobes, two losses within one
+``axil_clk`` cycle (impossible), a window end meeting a pass end (impossible),
+scan and the reset bypass, the idle window, and the ``STATUS`` write response.

@@ -105,7 +105,9 @@ Register map
 
 Addresses are byte addresses. Bits 1:0 of an address are ignored. Every
 register is 32 bits, and unlisted bits read 0. ``wstrb`` selects the bytes that
-a write changes in the RW registers. A write to a command or window register
+a write changes in the RW registers. A write to an RO register answers OKAY
+and changes nothing, except that a 1 written to ``STATUS[9]`` with ``wstrb[1]``
+set clears ``LOCK_LOST``. A write to a command or window register
 (``F_MANUAL`` load, ``EST_CMD``, ``TW_DATA``) acts on the whole word whatever
 ``wstrb`` holds, as long as one strobe is set.
 
@@ -121,8 +123,8 @@ a write changes in the RW registers. A write to a command or window register
    * - 0x000
      - ``ID``
      - RO
-     - 0x4352_0104
-     - [31:16] 0x4352, [15:8] version 1, [7:0] ``LANES``
+     - 0x4352_0204
+     - [31:16] 0x4352, [15:8] version 2 (1 in release 1.0), [7:0] ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -160,9 +162,9 @@ a write changes in the RW registers. A write to a command or window register
      - [0] ``START``: writing 1 starts an estimator run. Reads 0.
    * - 0x020
      - ``STATUS``
-     - RO
+     - RO, [9] W1C
      - 0x100 in core reset, else 0
-     - [0] ``LOCK``. [1] ``EST_BUSY``. [2] ``EST_DONE``: the last run completed. [3] ``SEED_VALID``: the last completed run found a peak. [4] ``NO_PEAK``: the last completed run found none. [5] ``ABORTED``: the last run was aborted. [6] ``SEED_LOADED``: the last load of F came from a seed. [8] ``CORE_RESET``: the core is in reset.
+     - [0] ``LOCK``. [1] ``EST_BUSY``. [2] ``EST_DONE``: the last run completed. [3] ``SEED_VALID``: the last completed run found a peak. [4] ``NO_PEAK``: the last completed run found none. [5] ``ABORTED``: the last run was aborted. [6] ``SEED_LOADED``: the last load of F came from a seed. [8] ``CORE_RESET``: the core is in reset. [9] ``LOCK_LOST``: ``LOCK`` was lost during a pass since the bit was last cleared (see Loss of lock). Release 1.0 has no bit 9 and reads it as 0.
    * - 0x024
      - ``SPECTRA``
      - RO
@@ -273,6 +275,31 @@ when the seed differs from F by more than one bin (2^21 / ``LANES`` in the
 frequency word, as a signed 32-bit difference). Otherwise it is only reported
 in ``SEED``.
 
+Loss of lock
+~~~~~~~~~~~~
+
+``LOCK`` falls in three ways: a window ends with the coherence test failed
+(a loss), a pass ends after max(``ABORT_GAP``, 4) cycles without a valid
+group, or the core is reset. Only a loss sets ``LOCK_LOST``. With
+``ABORT_GAP`` at 0 no pass end clears the flag, so ``LOCK`` stays 1 through a
+gap in the input, and a failed window in the next pass is a loss.
+
+- A loss sets the bit at the first rising ``axil_clk`` edge after the ``clk``
+  edge at which ``LOCK`` falls (its set edge). Losses come at most once a
+  window of 16 or more counted symbols, so two never share a set edge.
+- A write of 1 to ``STATUS[9]`` with ``wstrb[1]`` set clears the bit at the
+  ``axil_clk`` edge at which ``s_axil_bvalid`` rises for that write (its clear
+  edge). A loss whose set edge is the clear edge leaves the bit set. A loss
+  with an earlier set edge is cleared with it.
+- A read returns the bit as it stood just before the edge at which its
+  ``s_axil_rvalid`` rises. A read can therefore show ``LOCK`` at 0 with
+  ``LOCK_LOST`` still 0 for a loss whose set edge is that same edge, and the
+  next read shows the bit set.
+- The write response of ``STATUS`` is OKAY in every case, as in release 1.0.
+
+The bit belongs to the crossing from the core to the registers, so either
+reset clears it (see Reset of one domain alone).
+
 Where requests meet
 -------------------
 
@@ -308,6 +335,12 @@ Where requests meet
      - held, and accepted at the third rising ``axil_clk`` edge with ``axil_rst_n`` high
    * - access in the first cycle after ``rst_n`` rises
      - plain registers as usual. A window access answers SLVERR until the core is out of reset (two ``clk`` edges), then completes normally
+   * - a loss of lock and a clear of ``LOCK_LOST`` at the same ``axil_clk`` edge
+     - the bit stays set
+   * - a read of ``STATUS`` whose ``s_axil_rvalid`` rises at the clear edge of a write
+     - the read returns the bit before the clear
+   * - a clear of ``LOCK_LOST`` while the core is in reset
+     - no effect, OKAY. The bit reads 0 throughout the reset
 
 Outcomes left free
 ------------------
@@ -361,7 +394,11 @@ Core reset alone (``rst_n`` low):
   low and input groups are ignored;
 - pending ``F_MANUAL`` loads, ``START`` commands and window accesses are dropped
   (a waiting window access answers SLVERR);
-- the registers keep their values and stay accessible;
+- the registers keep their values and stay accessible, except ``LOCK_LOST``,
+  which clears and reads 0 until a new loss. A loss at the ``clk`` edge at
+  which the core reset takes effect is not reported. ``LOCK`` is 0 when the
+  core leaves reset and cannot rise within a window, so it cannot fall at the
+  edge at which the reset ends;
 - after release the core loads its whole configuration copy from the
   registers before the first group is taken, so traffic resumes with the
   programmed modulation, gains and thresholds without a register write.
@@ -374,5 +411,10 @@ Register reset alone (``axil_rst_n`` low):
   serving finishes there with no response;
 - the tracking path and a running estimator run carry on with the
   configuration they have. F and P are not touched;
+- ``LOCK_LOST`` clears. Losses at ``clk`` edges up to the second rising
+  ``clk`` edge at which ``axil_rst_n`` is high are dropped. A later loss sets
+  the bit at its set edge, or at the latest one ``axil_clk`` edge after the
+  register domain leaves reset. ``LOCK`` itself is not cleared, so it can read
+  1 at once;
 - after release the core reloads its configuration copy from the registers,
   now at their reset values, so ``LOOP_EN`` reads and acts as 0.

@@ -257,6 +257,13 @@ window. G of 4 or more leaves no symbol of the old pass in the
 detector's own pipeline when the clear comes. The count stops at G, so an idle
 block does not keep toggling it. ``ABORT_GAP`` = 0 turns the clear off.
 
+From release 1.1 a window end that takes the flag from 1 to 0 is a loss of
+lock, which sets the sticky ``LOCK_LOST`` bit through a toggle to the register
+domain (interface.rst, Loss of lock). A window end never meets a pass end: the
+window's last counted symbol was in R4 three cycles before the window ends,
+and a pass end needs at least four cycles in a row without one. An assertion in
+``cr_lock`` holds this in every simulation.
+
 Coarse estimator
 ----------------
 
@@ -487,9 +494,10 @@ All gates are ``cr_clock_gate``, which wraps ``sg13g2_slgcp_1`` with its test
 enable on ``scan_en``. The kit marks its gating cells as not for synthesis, so
 they are instantiated and never inferred from the kit's defaults.
 
-In idle, only the free branch toggles: roughly 600 flops of about 6,000 (the
-input registers, valid pipeline, lock detector and crossings), the two root
-gates, the trunk of ``clk`` up to them and the ``axil_clk`` handshake. With a
+In idle, only the free branch toggles: 399 of the 3,308 flops of release 1.0
+(277 of ``clk``, in the input registers, valid pipeline, lock detector and
+crossings, and 122 of ``axil_clk``, in the handshake), the two root gates and
+the trunk of ``clk`` up to them. With a
 clock tree and flop clock pins about two thirds of full-load standard-cell
 power, this is an estimate of 8 to 10% of the workload, against the 15% limit.
 The measured figure on the routed netlist is recorded in runs/.
@@ -499,7 +507,10 @@ Scan
 
 Full scan in 8 chains, stitched by location after the first global placement
 and balanced to within one flop. A chain holds flops of one clock, or crosses
-once through a lockup latch (``sg13g2_dllrq_1``). The scan flops are
+once through a lockup latch (``sg13g2_dllrq_1``). Release 1.0 has 3,308 flops
+in chains of 413 and 414, one of which crosses. The ECO of release 1.1 adds
+three flops to three of the shortest chains, one of them behind a second
+lockup latch at the end of a ``clk`` chain, so two chains cross. The scan flops are
 ``sg13g2_sdfrbp_1`` and ``sg13g2_sdfrbpq_1``. No chain ends on a
 synchronizer's first stage. ``scan_in`` pins sit on the west edge and
 ``scan_out`` on the east. The RTL carries the scan ports from the start, with
