@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow scan_trace.tcl]
 
 set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$pnr_dir/2_place.odb"}]
 set limits_file [file join $flow_dir .. signoff siaya_cr.limits.toml]
@@ -32,6 +33,9 @@ lassign [core_box_um] core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set content 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   set box [$inst getBBox]
   set content [expr {$content + [um [$box getDX]] * [um [$box getDY]]}]
 }
@@ -200,7 +204,7 @@ verdict [expr {[um $spread] <= [llength $clock_pins] * $clock_pin_pitch}] \
   [format "clock and reset ports within %.1f um of the middle of the north edge" [um $spread]]
 
 # SCAN CHAINS
-set chains [trace_scan_chains]
+set chains [scan_chains]
 set lengths {}
 set chained 0
 set chain_faults {}
