@@ -47,3 +47,9 @@ bench-sim:
 # The RTL against the placed netlist, then the placed netlist against the routed one
 equiv-final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
 	tools/equiv_final.sh $(BUILD) $(PNR_DIR)/2_place.v $(PNR_DIR)/final.v $(RTL_FILES)
+
+# EQUIVALENCE OF THE ECO
+# The patched RTL against its synthesis, then that netlist against the ECO's routed netlist
+.PHONY: eco-equiv
+eco-equiv: $(BUILD)/eco/pnr/final.v $(BUILD)/eco/synth/siaya_cr.v
+	tools/equiv_eco.sh $(BUILD)/eco $(BUILD)/eco/pnr/final.v
