@@ -1,11 +1,5 @@
 include = "signoff/siaya_cr.limits.toml"
-design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
-
-[files]
-synth = "build/synth/siaya_cr.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
 
 # MACROS
 [[macro]]
