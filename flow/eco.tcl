@@ -602,7 +602,7 @@ detailed_placement
 # A path through the new cells that misses the flow's hold margin at either corner gets a delay cell ahead of
 # its last load on a new net, round by round. No start cell or net is touched.
 set hold_cell sg13g2_dlygate4sd1_1
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   set loads [dict create]
   foreach corner $corners {
