@@ -26,21 +26,27 @@ step() {
 
 # A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL; its exit code says so, and the verdict line must be there
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/siaya_cr.toml -j 4 --out "$out" "$@" || return 1
+  local config=$1 out=$2
+  shift 2
+  signoff run "$config" -j 4 --out "$out" "$@" || return 1
   grep -q '"verdict"' "$out/report.json"
 }
 
 step model python3 -m pytest -q model
-step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step function signoff_step signoff/siaya_cr.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
+
+# Release 1.1: the patched copy of the sources, its model and its function checks
+step eco-source make eco-source
+step model-eco python3 -m pytest -q build/eco/src/model
+step function-eco signoff_step signoff/siaya_cr_eco.toml build/signoff/ci_function_eco \
+  --only lock,design,bench,mutants,coverage
 step synthesis make synth
 step cells bash -c 'make check-cells && make check-cells-selftest'
 step placement make floorplan place
 step floorplan make floorplan-check
 step resets bash -c 'make reset-paths && make reset-paths-selftest'
 step equivalence make equiv-place
-step early signoff_step build/signoff/ci_early --early build/pnr/2_place.def
+step early signoff_step signoff/siaya_cr.toml build/signoff/ci_early --early build/pnr/2_place.def
 
 for name in "${failures[@]}"; do echo "failed: $name"; done
 echo "$passed passed, $failed failed"

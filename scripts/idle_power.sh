@@ -2,7 +2,8 @@
 # Idle standard-cell power against the sustained workload, on one netlist with its layout.
 # The bench's workload and idle runs play on the netlist in Verilator, a harness around the unchanged bench
 # counts each window's activity, written as SAIF, and OpenROAD prices both windows at the typical corner.
-# Usage: scripts/idle_power.sh NETLIST LAYOUT_DEF [SPEF]     (POWER_DIR: work folder, default build/power)
+# Usage: scripts/idle_power.sh NETLIST LAYOUT_DEF [SPEF]     (POWER_DIR: work folder, default build/power;
+# POWER_BENCH: the bench, default tb/siaya_cr_tb.sv)
 set -eu -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,7 +40,7 @@ $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 $work/netlist.v
-tb/siaya_cr_tb.sv
+${POWER_BENCH:-tb/siaya_cr_tb.sv}
 scripts/power_harness.sv
 $work/activity.sv
 scripts/power_activity.cpp
