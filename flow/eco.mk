@@ -129,3 +129,14 @@ eco-worst-paths:
 # The frozen exceptions of the ECO's sign-off configuration, from the ECO's change report
 eco-frozen: $(ECO_PNR_DIR)/final.odb
 	python3 scripts/eco_frozen.py $(ECO_PNR_DIR)/reports/eco_changes.rpt signoff/siaya_cr_eco_frozen.toml
+
+# TRIAL FILL
+# A filled copy of the ECO's GDS, never handed over, and the kit's density rules on it through sign-off's
+# variant siaya_cr-fill (runs/r12_trial_fill.rst)
+ECO_FILL_GDS = $(ECO_DIR)/fill/siaya_cr_filled.gds
+
+.PHONY: trial-fill
+trial-fill: $(ECO_PNR_DIR)/final.gds
+	@mkdir -p $(dir $(ECO_FILL_GDS))
+	$(KLAYOUT_PYTHON) scripts/trial_fill.py $(ECO_PNR_DIR)/final.gds $(ECO_FILL_GDS) | tee $(ECO_DIR)/fill/trial_fill.log
+	$(SIGNOFF) run signoff/siaya_cr_fill.toml -j 6 --only drc --out $(BUILD)/signoff_fill
