@@ -258,6 +258,18 @@ the row.
        ``signoff/siaya_cr_eco.toml``.
      - ``test=regs`` (``ID``), run r11
 
+   * - R26
+     - Found by the bench of release 1.1, not by the review. interface.rst
+       said that a new ``ABORT_GAP`` written during a gap applies to the count
+       of idle edges so far. With ``ABORT_GAP`` at 0 the count stops at 4, so
+       a change to 16 after 3,000 idle cycles still ended the pass in both
+       releases, where the text read as no clear in that gap.
+     - low
+     - The plan has the count stop at G, so an idle block does not keep
+       toggling it. interface.rst now says that the count stops at the old G.
+       The RTL is unchanged.
+     - ``test=lock_lost``, ``ABORT_GAP`` from 0 to 16 in a gap
+
 Two further cases of the second review did not hold. In the first, the
 estimator's root gate was thought to stop a run's clock once valid ended, so
 that a run would never abort. The gate's enable holds the run's busy flag,

@@ -97,8 +97,10 @@ consecutive rising edges, with ``G`` = max(``ABORT_GAP``, 4), the flag is low
 from the fifth edge after the last of them, and the next lock window starts
 empty. ``ABORT_GAP`` = 0 keeps the flag and the window through any gap. A new
 ``ABORT_GAP`` that reaches the core during a gap applies to the count of idle
-edges so far: the clear comes when that count reaches the new ``G``, and not in
-that gap if the count is already past it.
+edges so far, which stops at the old ``G``: the clear comes when that count
+reaches the new ``G``, and not in that gap if the count is already past it.
+After ``ABORT_GAP`` = 0 the count stands at 4 however long the gap, so a new
+value above 4 clears the flag later in that gap.
 
 Register map
 ------------
