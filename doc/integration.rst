@@ -5,7 +5,8 @@ Siaya-CR is delivered as one hardened block, ``siaya_cr``, for the two slices
 of the demodulator (one per polarization). These notes give what the chip top
 must meet and what it may assume when it places, connects, times, powers,
 fills and tests the block. Ports and registers are specified in interface.rst.
-Figures come from run r08 unless a row names another.
+Figures come from run r08 unless a row names another. Release 1.1 is an ECO of
+release 1.0, and what it changes for the chip is listed at the end.
 
 Outline and pins
 ----------------
@@ -189,10 +190,11 @@ Test
 ----
 
 Scan shift runs at 25 MHz with both clock ports driven by the tester clock, and
-``scan_en`` and ``scan_mode`` high. Eight chains of 413 or 414 flops (3,308 in
-all) connect ``scan_in[i]`` to ``scan_out[i]``. Chain 6 holds flops of both
-clocks and passes from ``clk`` to ``axil_clk`` once, through a lockup latch
-(``sg13g2_dllrq_1``). Every clock gate is open while ``scan_en`` is high. In
+``scan_en`` and ``scan_mode`` high. Eight chains of 413 or 414 flops (3,311 in
+all in release 1.1, 3,308 in 1.0) connect ``scan_in[i]`` to ``scan_out[i]``.
+Chains 5 and 6 hold flops of both clocks and each passes from ``clk`` to
+``axil_clk`` once, through a lockup latch (``sg13g2_dllrq_1``). In release 1.0
+only chain 6 did. Every clock gate is open while ``scan_en`` is high. In
 functional use ``scan_en`` and ``scan_mode`` must be tied low. ``scan_out``
 then shows the last flop of each chain, which may be a datapath flop without
 reset, so it has no defined value in functional mode and must not be used
@@ -204,7 +206,8 @@ Metal fill and density
 The chip fills and checks density, not the block. Density windows of the kit's
 rules span the block's edge, and the TopMetal2 that must be filled is the
 chip's, so fill is drawn once on the merged chip GDS. The block's GDS holds no
-fill. Its own densities are below the kit's minimum on every metal layer
+fill. A trial fill of a copy met every density rule of the kit (run r12, see
+Release 1.1, Trial fill). The block's own densities are below the kit's minimum on every metal layer
 (measured on the GDS of run r08 with ``scripts/layer_density.py``, windows of
 800 µm at a 400 µm step):
 
@@ -385,3 +388,44 @@ Two points remain for the chip. The Liberty gives the cells' area
 (1,895,564 µm²), not the outline's (2,137,888 µm²). The power connection from
 TopMetal2, detailed routing to the pins, and LVS, DRC and antenna checks at the
 chip top were not tried.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the sticky ``LOCK_LOST`` bit and raises the ``ID`` version
+(change_1_1.rst). It was made as an ECO on the routed database of release 1.0
+(run r11), and its views replace those of 1.0.
+
+What changes for the chip:
+
+- The register map. ``STATUS[9]`` is ``LOCK_LOST``, cleared by writing 1 with
+  ``wstrb[1]`` set, and ``ID`` reads 0x4352_0204. Software that wrote to
+  ``STATUS`` in release 1.0 had no effect and must not write 1 to bit 9 by
+  accident now. Either reset clears the bit.
+- The timing views. Every hand-off view is written again from the ECO's
+  database. At the ports the judged groups moved by 2 ps or less against
+  1.0's flat timing. The ``scan_out`` hold at the fast corner in shift fell
+  from 0.074 to 0.058 ns, since ``scan_out[5]`` is now driven by an
+  ``axil_clk`` flop.
+- The scan chains. Chain 5 gained an ``axil_clk`` flop at its end behind a
+  lockup latch, chain 6 gained one, and chain 4 a ``clk`` flop. The chains
+  hold 413 and 414 flops. A pattern set generated for 1.0 does not fit.
+- The cell counts of the netlists (42 cells added and 21 removed).
+
+What does not change: the outline and core, every pin's place, layer and
+size, the layers and keep-outs, the supplies and the power grid, the clock and
+reset ports and their rules, the port budgets, the scan ports, and the
+outcome of the density trial below.
+
+Trial fill
+~~~~~~~~~~
+
+To show that the chip can fill the block, a copy of the 1.1 GDS was filled
+with ``scripts/trial_fill.py`` and checked with the kit's density rules
+through sign-off (``make trial-fill``, run r12). The check found no marker,
+and every layer met its window and global limits. The copy is never handed
+over. The squares of the kit's own fill script left Metal1 to Metal5 under
+the kit's 35% minimum, so the chip's fill must be packed as closely as the
+trial's (4.5 µm squares at a 5.1 µm pitch, then 2.4 and 1 µm). Metal2 is the
+tightest layer, at 37.7%.
+
