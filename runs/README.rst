@@ -125,6 +125,56 @@ stage that measures them.
      - 0
      - 1,138,604 µm², 55%
 
+   * - r11a
+     - ECO stage on the routed 1.0 database: chain tracing stopped at 316 flops
+     - 3345a10
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - r11b
+     - ECO stage: hold short on new paths (−0.159 ns fast), two nets at 9 loads
+     - 3345a10
+     - +0.698 (flow)
+     - 0
+     - −0.159 (fast, flow)
+     - none
+     - 0
+     - 1,138,914 µm², 55%
+
+   * - r11c
+     - ECO stage, clean; sign-off's frozen check without its exceptions
+     - 46b1268
+     - +0.869
+     - 0
+     - +0.052 (fast)
+     - none
+     - 0
+     - 1,139,030 µm², 55%
+
+   * - r11
+     - sign-off of the ECO's configuration with the patched bench, recorded
+     - f6f8d61
+     - +0.869
+     - 0
+     - +0.052 (fast)
+     - none
+     - 0
+     - 1,139,030 µm², 55%
+
+   * - r12
+     - trial fill of the 1.1 GDS, the kit's density rules (``--only drc``)
+     - fe69b8d
+     -
+     -
+     -
+     -
+     - 0
+     -
+
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
 ``r03_layout.rst`` (clock tree, routing and finish, with sign-off's figures),
@@ -136,6 +186,7 @@ clean checkout), ``r08_closure.rst`` (the outline goal, the kit's extra DRC
 rules, metal fill, and the ten worst setup and hold paths),
 ``handoff_views.rst`` (the hand-off views and how the chip reads them) and
 ``r09_release.rst`` (r09, the rebuild from a clean checkout, and r10, release
-1.0). The placement pictures are ``r01_place.png`` and ``r06_place.png``, and
+1.0), ``r11_eco.rst`` (the ECO of release 1.1) and ``r12_trial_fill.rst`` (the
+trial fill and the kit's density rules). The placement pictures are ``r01_place.png`` and ``r06_place.png``, and
 the routed block is ``r08_routed.png``. ``signoff.csv`` holds the figures of
 the last whole sign-off run, which its record check compares.

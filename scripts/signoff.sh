@@ -36,7 +36,8 @@ fi
 
 # SIGN-OFF COMMAND
 step signoff signoff run signoff/siaya_cr.toml -j 6
-step signoff-eco signoff run signoff/siaya_cr_eco.toml -j 6
+# RELEASE=1 signs off the ECO, the final routed database, with the release bars
+step signoff-eco signoff run signoff/siaya_cr_eco.toml -j 6 ${RELEASE:+--release}
 
 # OWN CHECKS
 # On the ECO's database, the final routed database of release 1.1. The committed frozen exceptions must be
