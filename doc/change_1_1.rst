@@ -82,11 +82,12 @@ The event crosses as a toggle, as every event between the two clocks does.
 The loss flag is a window end at which ``LOCK`` is 1 and its next value is 0.
 A window end never meets a pass end, since a pass end needs four cycles in a
 row without a valid group in R4, and the window's last symbol was there three
-cycles before its end. An assertion in ``cr_lock`` holds this in every
-simulation. The core flop sits on the free branch of ``clk`` next to the other
-core ends of the crossings, and both register flops sit with the free
-handshake logic of ``axil_clk``. The ECO gives each of them a leaf of its
-clock's free branch, which no gate lies on. No root or leaf gate gets a new enable term,
+cycles before its end. An assertion in ``cr_lock`` checks this in the
+project's bench runs, which build with assertions on. The core flop sits on
+the free branch of ``clk`` next to the other core ends of the crossings, and
+both register flops sit with the free handshake logic of ``axil_clk``. The
+ECO gives each of them a leaf of its clock's free branch, which no gate lies
+on. No root or leaf gate gets a new enable term,
 so the gate rules of the plan (Clock gating and idle power) hold unchanged,
 and in the idle window the three flops hold their values. The path from the
 toggle to its sample is a timed path between related clocks, with the 0.3 ns

@@ -262,7 +262,8 @@ lock, which sets the sticky ``LOCK_LOST`` bit through a toggle to the register
 domain (interface.rst, Loss of lock). A window end never meets a pass end: the
 window's last counted symbol was in R4 three cycles before the window ends,
 and a pass end needs at least four cycles in a row without one. An assertion in
-``cr_lock`` holds this in every simulation.
+``cr_lock`` checks this in the project's bench runs, which build with
+assertions on.
 
 Coarse estimator
 ----------------
