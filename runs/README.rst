@@ -175,6 +175,17 @@ stage that measures them.
      - 0
      -
 
+   * - r13
+     - ``RELEASE=1 make signoff`` from a clean checkout: release 1.0 and the
+       ECO's release run, release 1.1
+     - 6ef6b60
+     - +0.869
+     - 0
+     - +0.052 (fast)
+     - none
+     - 0
+     - 1,139,030 µm², 55%
+
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
 ``r03_layout.rst`` (clock tree, routing and finish, with sign-off's figures),
@@ -186,7 +197,9 @@ clean checkout), ``r08_closure.rst`` (the outline goal, the kit's extra DRC
 rules, metal fill, and the ten worst setup and hold paths),
 ``handoff_views.rst`` (the hand-off views and how the chip reads them) and
 ``r09_release.rst`` (r09, the rebuild from a clean checkout, and r10, release
-1.0), ``r11_eco.rst`` (the ECO of release 1.1) and ``r12_trial_fill.rst`` (the
-trial fill and the kit's density rules). The placement pictures are ``r01_place.png`` and ``r06_place.png``, and
-the routed block is ``r08_routed.png``. ``signoff.csv`` holds the figures of
+1.0), ``r11_eco.rst`` (the ECO of release 1.1), ``r12_trial_fill.rst`` (the
+trial fill and the kit's density rules) and ``r13_release.rst`` (release 1.1
+from a clean checkout). The placement pictures are ``r01_place.png`` and ``r06_place.png``, and
+the routed block is ``r08_routed.png`` (release 1.0) and ``r11_routed.png``
+(release 1.1). ``signoff.csv`` holds the figures of
 the last whole sign-off run, which its record check compares.
