@@ -287,6 +287,22 @@ rc-correlation:
 rc-fit:
 	$(PYTHON) scripts/rc_fit.py --layer-rc $(TECH_DIR)/layer_rc.tcl --def $(ROUTED_DEF)
 
+# Nets across the macro rows by gap, at global route and after detailed route, from the correlation's
+# outputs. It fails where a net of the 500 worst paths is routed globally more than 200 um longer than in
+# detail. The self-test gives it a copy of the global routes with one such net lengthened.
+GAP_DIR = $(BUILD)/gap_crossings
+.PHONY: gap-crossings gap-crossings-selftest
+gap-crossings:
+	@mkdir -p $(GAP_DIR)
+	LAYOUT=$(ROUTED_DATABASE) OUT=$(GAP_DIR)/grid.txt $(PNR) scripts/gap_grid.tcl > $(GAP_DIR)/grid.log 2>&1 || \
+	  { tail -n 5 $(GAP_DIR)/grid.log; exit 1; }
+	$(PYTHON) scripts/gap_crossings.py --grid $(GAP_DIR)/grid.txt --segments $(BUILD)/rc_correlation/segments.txt \
+	  --paths $(BUILD)/rc_correlation/paths.tsv --def $(ROUTED_DEF) --out $(GAP_DIR)/detours.tsv --fail-on-worst \
+	  | tee $(GAP_DIR)/gaps.txt
+
+gap-crossings-selftest:
+	scripts/gap_crossings_selftest.sh $(GAP_DIR) $(BUILD)/rc_correlation $(ROUTED_DEF)
+
 # FULL SIGN-OFF
 # Every result from the checkout to GDS and the hand-off views, then the sign-off command and the own checks
 .PHONY: signoff

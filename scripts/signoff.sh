@@ -50,6 +50,8 @@ step clocks make clock-report
 step scan-shift make scan-shift NETLIST=build/pnr/final.v
 step reset-x make xcheck NETLIST=build/pnr/final.v
 step rc-correlation make rc-correlation
+step gap-crossings make gap-crossings
+step gap-crossings-selftest make gap-crossings-selftest
 step stage-margins make stage-margins
 step worst-paths make worst-paths
 step pictures make layout-image
