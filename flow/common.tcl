@@ -50,6 +50,7 @@ set frozen_core {1764.00 1175.58}    ;# width and height at RTL freeze, 3675 sit
 set site_name CoreSite
 set macro_halo 20.0
 set macro_spacing 20.0               ;# neighbours share one halo
+set north_gaps {0.0 30.24 30.24}     ;# west core edge, then between the north macros, west to east
 set min_channel 100.0                ;# between the macro rows' pin edges
 set frozen_channel 309.96            ;# release 1.0's channel, kept for the chip
 set estimator_prefix u_est

@@ -22,7 +22,19 @@ set pin_box [[$block findBTerm clk] getBBox]
 set root_x [expr {[$pin_box xCenter] / $unit}]
 set root_y [expr {[$pin_box yCenter] / $unit}]
 lassign [core_box_um] core_x0 core_y0 core_x1 core_y1
-set target_y [expr {$core_y1 - 4.0}]
+set target_y [expr {$core_y1 - 1.0}]
+set target_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $target_y * $unit && $target_y * $unit < [$box yMax]} {
+    set target_row $row
+  }
+}
+if {$target_row eq ""} {
+  flow_fail "no row at y = $target_y um"
+}
+set row_box [$target_row getBBox]
+set site_dbu [[$target_row getSite] getWidth]
 
 set root_cells {}
 set side -1
@@ -57,15 +69,19 @@ foreach name $root_gates {
   if {$enable eq "" || ![string match $enable_module.* [$enable getName]]} {
     flow_fail "the enable of $name is no flop of $enable_module"
   }
-  # Cells are packed side by side outward from the pin, each by its own width
+  # Cells are packed side by side outward from the pin on the sites of one row, and fixed before
+  # legalization, which then moves the cells in their way. Legalized with the rest, the enable flop of
+  # one gate landed 45 um from the pin.
   set offset 2.0
   foreach inst $group {
     set width [expr {[[$inst getMaster] getWidth] / $unit}]
     set x [expr {$side > 0 ? $root_x + $offset : $root_x - $offset - $width}]
-    $inst setLocation [expr {round($x * $unit)}] [expr {round($target_y * $unit)}]
-    $inst setPlacementStatus PLACED
+    set x_dbu [expr {[$row_box xMin] + round(($x * $unit - [$row_box xMin]) / $site_dbu) * $site_dbu}]
+    $inst setOrient [$target_row getOrient]
+    $inst setLocation $x_dbu [$row_box yMin]
+    $inst setPlacementStatus FIRM
     lappend root_cells $inst
-    set offset [expr {$offset + $width + 0.5}]
+    set offset [expr {$offset + ceil(($width + 0.5) * $unit / $site_dbu) * $site_dbu / $unit}]
   }
   set side [expr {-$side}]
 }

@@ -133,9 +133,12 @@ set south_height [row_height_of $south_row]
 set north_height [row_height_of $north_row]
 set column_size [macro_size [dict get $macros $column_macro] [dict get $orient $column_macro]]
 
-set line_width [expr {2 * $macro_halo}]
+if {[llength $north_gaps] != [llength $north_row]} {
+  flow_fail "north_gaps gives [llength $north_gaps] gaps for [llength $north_row] north macros"
+}
+set line_width [expr {[tcl::mathop::+ {*}$north_gaps] + $macro_spacing + $macro_halo}]
 foreach role $north_row {
-  set line_width [expr {$line_width + [lindex [macro_size [dict get $macros $role] [dict get $orient $role]] 0] + $macro_spacing}]
+  set line_width [expr {$line_width + [lindex [macro_size [dict get $macros $role] [dict get $orient $role]] 0]}]
 }
 set line_width [expr {$line_width + [lindex $column_size 0]}]
 puts [format "  widest macro line with halos %.2f um of %.2f um" $line_width $core_width]
@@ -175,16 +178,17 @@ proc put_macro {role x y} {
   puts [format "  %-10s %-6s at %9.3f %9.3f" $role [dict get $orient $role] $x $y]
 }
 
-# North row faces the channel from above, its pin edges on the channel top.
-set x [expr {$core_x0 + $macro_halo}]
+# North row faces the channel from above, its pin edges on the channel top. The nets between the
+# tracking band and the bank channel cross it in the gaps that north_gaps gives (doc/plan.rst).
+set x $core_x0
 set macro_x [dict create]
-foreach role $north_row {
-  set x [snap_up $x $site_width]
+foreach role $north_row gap $north_gaps {
+  set x [snap_up [expr {$x + $gap}] $site_width]
   dict set macro_x $role $x
   put_macro $role $x $channel_y1
-  set x [expr {$x + [lindex [macro_size [dict get $macros $role] [dict get $orient $role]] 0] + $macro_spacing}]
+  set x [expr {$x + [lindex [macro_size [dict get $macros $role] [dict get $orient $role]] 0]}]
 }
-set column_x [snap_up $x $site_width]
+set column_x [snap_up [expr {$x + $macro_spacing}] $site_width]
 
 # South row: pin edges on the channel bottom, the lower bank under the upper.
 set lower [lindex $stacked_pair 1]
