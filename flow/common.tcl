@@ -51,6 +51,7 @@ set site_name CoreSite
 set macro_halo 20.0
 set macro_spacing 20.0               ;# neighbours share one halo
 set north_gaps {0.0 30.24 30.24}     ;# west core edge, then between the north macros, west to east
+set frozen_macro_origins {u_bank1 {903.84 541.07} u_bank0 {903.84 94.14} u_twiddle {1626.72 177.77}}
 set min_channel 100.0                ;# between the macro rows' pin edges
 set frozen_channel 309.96            ;# release 1.0's channel, kept for the chip
 set estimator_prefix u_est
@@ -85,9 +86,9 @@ set sram_m5_offset 6.0
 set signal_layers Metal2-Metal5
 set forbidden_layers {TopMetal2}
 
-# Global routing capacity held back per layer. The 20 um gaps between the
-# north macros are the channel's only upright ways to the tracking band, and
-# more than 0.3 on Metal2 overflowed them.
+# Global routing capacity held back per layer, over the cell rows. The north
+# row's band keeps none on the vertical layers, since its gaps are the
+# channel's only upright ways to the tracking band.
 set grt_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set gap_layers {Metal2 Metal4}       ;# the vertical layers, which cross the north macro row
 set antenna_cell sg13g2_antennanp

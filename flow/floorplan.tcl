@@ -212,6 +212,16 @@ if {[check_macros] > 0} {
   flow_fail "illegal macro placement"
 }
 
+# The banks and the column keep release 1.1's places, since the supply pieces over the column are
+# part of the chip's view of the block. Only the north row's gaps may move u_cap0 and u_cap1.
+dict for {role origin} $frozen_macro_origins {
+  set box [[dict get $macros $role] getBBox]
+  set at [list [format %.3f [expr {[$box xMin] / $unit}]] [format %.3f [expr {[$box yMin] / $unit}]]]
+  if {$at ne [lmap value $origin {format %.3f $value}]} {
+    flow_fail "$role at $at, release 1.1 has it at $origin"
+  }
+}
+
 # HALOS AND BLOCKAGES
 set halo_dbu [expr {round($macro_halo * $unit)}]
 foreach inst [sram_instances] {
@@ -221,14 +231,15 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The gaps between the north macros carry the channel's wires into the
 # tracking band. Partial blockages at their mouths keep the placer from
-# packing logic there.
+# packing logic there. Where one macro is lower, the rows above it reach
+# the gap's column, so the blockage starts at the lower top.
 foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
   set west_box [[dict get $macros $west] getBBox]
   set east_box [[dict get $macros $east] getBBox]
   set x0 [expr {[$west_box xMax] / $unit - $macro_halo}]
   set x1 [expr {[$east_box xMin] / $unit + $macro_halo}]
-  set y0 [expr {max([$west_box yMax], [$east_box yMax]) / $unit + $macro_halo}]
-  set y1 [expr {min($y0 + $mouth_depth, $core_y1)}]
+  set y0 [expr {min([$west_box yMax], [$east_box yMax]) / $unit + $macro_halo}]
+  set y1 [expr {min(max([$west_box yMax], [$east_box yMax]) / $unit + $macro_halo + $mouth_depth, $core_y1)}]
   create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $mouth_max_density
 }
 
