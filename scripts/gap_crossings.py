@@ -44,6 +44,7 @@ for path in (args.grid, args.segments, args.paths, args.def_file):
 
 # OUTLINES AND GCELLS
 core = None
+die = None
 macros = {}
 grid_x, grid_y = [], []
 gcells = {}
@@ -53,6 +54,8 @@ for line in open(args.grid):
         continue
     if fields[0] == "core":
         core = [float(value) for value in fields[1:5]]
+    elif fields[0] == "die":
+        die = [float(value) for value in fields[1:5]]
     elif fields[0] == "macro":
         macros[fields[1]] = [float(value) for value in fields[2:6]]
     elif fields[0] == "gridx":
@@ -63,7 +66,7 @@ for line in open(args.grid):
         gcells[fields[1], int(fields[2]), int(fields[3])] = (float(fields[4]), float(fields[5]))
     else:
         fail(f"unparsed line in {args.grid}: {line.strip()}")
-if core is None or not macros or len(grid_x) < 2 or len(grid_y) < 2 or not gcells:
+if core is None or die is None or not macros or len(grid_x) < 2 or len(grid_y) < 2 or not gcells:
     fail(f"{args.grid} lacks the core, macros or gcells")
 
 
@@ -94,15 +97,15 @@ if not cuts:
 def gaps_on(y):
     blocks = sorted((box[0], box[2], name) for name, box in macros.items() if box[1] < y < box[3])
     found = []
-    x = core[0]
-    west = "core edge"
+    x = die[0]
+    west = "die edge"
     for x0, x1, name in blocks:
         if x0 > x + 0.01:
             found.append((x, x0, west, short_name(name)))
         x = max(x, x1)
         west = short_name(name)
-    if core[2] > x + 0.01:
-        found.append((x, core[2], west, "core edge"))
+    if die[2] > x + 0.01:
+        found.append((x, die[2], west, "die edge"))
     return found
 
 
@@ -215,14 +218,19 @@ if not worst_nets:
     fail(f"no net of {args.paths} found in {args.def_file}")
 
 
-def crossing(vertical, y, x0, x1):
+# A global segment runs at its gcell's centre and counts in a gap that its gcell overlaps
+HALF_GCELL = (grid_x[1] - grid_x[0]) / 2
+
+
+def crossing(vertical, y, x0, x1, reach=0.0):
     return sorted(net for net, spans in vertical.items()
-                  if any(x0 <= x <= x1 and low < y < high for x, low, high in spans))
+                  if any(x0 - reach < x < x1 + reach and low < y < high for x, low, high in spans))
 
 
 # GAPS
-print(f"gcells {grid_x[1] - grid_x[0]:.2f} x {grid_y[1] - grid_y[0]:.2f} um; "
-      f"capacity and use of global routing as the router stored them, per layer, at the cut's gcell row")
+print(f"gcells {grid_x[1] - grid_x[0]:.2f} x {grid_y[1] - grid_y[0]:.2f} um; capacity and use of global routing "
+      f"as the router stored them, per layer, at the cut's gcell row; in a gcell that a macro partly covers, "
+      f"the use includes the tracks that the macro blocks")
 for y in cuts:
     row = gcell_index(y, grid_y)
     print(f"\ncut at y = {y:.2f} um (gcell row {row})")
@@ -236,7 +244,7 @@ for y in cuts:
         covers = []
         for column in range(gcell_index(x0, grid_x), gcell_index(x1 - 1e-6, grid_x) + 1):
             left = grid_x[column]
-            right = grid_x[column + 1] if column + 1 < len(grid_x) else core[2]
+            right = grid_x[column + 1] if column + 1 < len(grid_x) else die[2]
             overlap = min(right, x1) - max(left, x0)
             m2 = gcells.get(("Metal2", column, row))
             m4 = gcells.get(("Metal4", column, row))
@@ -245,7 +253,7 @@ for y in cuts:
             covers.append(f"{overlap:.1f}: {m2[0]:.0f}/{m2[1]:.0f} {m4[0]:.0f}/{m4[1]:.0f}")
         if len(covers) > 6:
             covers = covers[:2] + [f"... {len(covers) - 4} more ..."] + covers[-2:]
-        global_nets = crossing(global_vertical, y, x0, x1)
+        global_nets = crossing(global_vertical, y, x0, x1, HALF_GCELL)
         routed_nets = crossing(routed_vertical, y, x0, x1)
         print(f"{west + ' to ' + east:30} {x0:9.2f} {x1:9.2f} {x1 - x0:7.2f} {counts[0]:4d}+{counts[1]:<4d} "
               f"{'; '.join(covers):60} {len(global_nets):6d} {len(routed_nets):8d}")
@@ -262,9 +270,9 @@ for net in sorted(set(global_length) | set(routed_length)):
 detours.sort(reverse=True)
 
 
-def gap_of(vertical, net, y):
+def gap_of(vertical, net, y, reach=0.0):
     names = [f"{west} to {east}" for x0, x1, west, east in gaps_on(y)
-             if any(x0 <= x <= x1 and low < y < high for x, low, high in vertical.get(net, ()))]
+             if any(x0 - reach < x < x1 + reach and low < y < high for x, low, high in vertical.get(net, ()))]
     return ", ".join(names) or "-"
 
 
@@ -274,7 +282,7 @@ print(f"{'net':50} {'global':>9} {'detailed':>9} {'worst':>5}  global gap / deta
 rows = []
 for extra, net in detours:
     on_worst = "yes" if net in worst_nets else "no"
-    global_gap = gap_of(global_vertical, net, north)
+    global_gap = gap_of(global_vertical, net, north, HALF_GCELL)
     routed_gap = gap_of(routed_vertical, net, north)
     rows.append((net, global_length[net], routed_length[net], on_worst, global_gap, routed_gap))
     print(f"{net:50} {global_length[net]:9.1f} {routed_length[net]:9.1f} {on_worst:>5}  {global_gap} / {routed_gap}")

@@ -19,6 +19,9 @@ set handle [open $::env(OUT) w]
 # OUTLINES
 set unit [expr {double([$block getDefUnits])}]
 puts $handle [concat core [core_box_um]]
+set die [$block getDieArea]
+puts $handle [list die [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] [expr {[$die xMax] / $unit}] \
+  [expr {[$die yMax] / $unit}]]
 foreach inst [sram_instances] {
   set box [$inst getBBox]
   puts $handle [list macro [$inst getName] [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
