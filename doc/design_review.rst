@@ -10,7 +10,10 @@ review of the change for release 1.1 (change_1_1.rst), made before its RTL
 patch by a reviewer who had no part in it and was given the requirements, the
 plan, interface.rst and the written change. Rows R27 to R37 come from a
 review of the recovery plan of release 1.2 (plan.rst, Release 1.2), made in
-the same way before its RTL changes landed. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
+the same way before its RTL changes landed. Rows R38 to R51 come from a review
+of the floorplan change of release 1.3 (plan.rst, North row gaps), made by a
+reviewer who had no part in it, after the trial layouts on the 1.2 netlist and
+before the layout of the release. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
 (``tb/siaya_cr_tb.sv``, selected by ``+test=NAME``) or the flow step that covers
 the row.
 
@@ -364,6 +367,107 @@ the row.
      - The plan's checks of 1.2 say so. The tracking table changes with the
        RTL.
      - plan, Tracking path and Release 1.2
+   * - R38
+     - The trial layout behind the change's figures (no detour, worst path
+       +4.46%) put the clock root cells one row lower than the committed
+       clock tree stage does, so no layout of the committed flow had been
+       measured.
+     - high
+     - The committed flow was laid out from synthesis and measured: one
+       detour, not on the worst paths, and a worst path of −5.84%.
+     - run r21, ``make rc-correlation gap-crossings``
+   * - R39
+     - With ``u_cap1`` moved west, the rows above the lower ``u_bank1``
+       reached 10 µm into the column of the gap between them, where a trial
+       layout had 34 cells at 88% density. The mouth blockage started above
+       the higher macro and missed them.
+     - medium
+     - Each mouth blockage starts at the lower of its two tops. No density
+       check of the gap columns was added.
+     - run r21 (floorplan stage and ``make floorplan-check``)
+   * - R40
+     - The crossing nets sit nearer the gap east of ``u_cap1`` (median 24 µm
+       from it) than the one west of it (72 µm), and the east gap fills to 13
+       of 15 tracks at global route, so the split of the width was in doubt.
+     - medium
+     - Gaps of 26.88 and 33.6 µm were laid out too: the east gap then drew
+       113 nets and still filled to 13 of 15, with one detour, as with equal
+       gaps. Equal gaps are kept, and the residual detour is written down.
+       The check warns of no fill level.
+     - run r21 record, runs r21b and r21e
+   * - R41
+     - The check placed a global segment in a gap by its gcell's centre, so
+       a gcell that overlaps a gap's edge was counted in no gap (9 nets in
+       one trial).
+     - medium
+     - A global segment counts in each gap that its gcell overlaps.
+     - ``make gap-crossings`` (run r21)
+   * - R42
+     - The strip between the die edge and ``u_cap0`` is a routing path that
+       the check did not see, since it cut the rows at the core.
+     - medium
+     - The check cuts from die edge to die edge.
+     - ``make gap-crossings`` (run r21)
+   * - R43
+     - In a gcell that a macro partly covers, the reported use includes the
+       tracks that the macro blocks.
+     - low
+     - The report says so.
+     - ``make gap-crossings``
+   * - R44
+     - ``u_bank1``, ``u_bank0`` and ``u_twiddle`` stay in place only while
+       the gaps add up to 60.48 µm. Moving them would move the supply pieces
+       over the column, which only ``make lef-pins`` at the end would see.
+     - medium
+     - The floorplan stage stops when one of the three leaves its 1.1
+       place.
+     - floorplan stage, ``make lef-pins`` (run r21)
+   * - R45
+     - The VSS strap on TopMetal1 at x = 433.28 µm now runs over the gap,
+       so ``u_cap0`` has 40 Metal5 to TopMetal1 vias on VSS instead of 50.
+     - low
+     - None needed: the straps do not move.
+     - sign-off IR drop and ``make lef-pins`` (run r21)
+   * - R46
+     - The halo of ``u_cap0`` reaches outside the core, and ``scan_in[4]``
+       now faces the macro. No rows lie there, and the routes of
+       ``scan_in[3]`` and ``scan_in[4]`` keep their lengths.
+     - low
+     - None needed.
+     - ``make lef-pins``, ``make scan-shift`` (run r21)
+   * - R47
+     - The mouth blockages widen to 70.24 µm and hold no cell, so their 40%
+       acts as a full blockage (about 806 µm² of rows). The channel side of
+       the gaps has none.
+     - low
+     - Not changed.
+     - run r21 record
+   * - R48
+     - The root cells are fixed on the top row without a check that they fit
+       the row or clear fixed objects, and the largest move by the port
+       buffers' legalization names no cell.
+     - low
+     - Not changed. The distance of each root cell from the clock pin is
+       printed and held to 40 µm (34.7 µm at most in run r21).
+     - clock tree stage
+   * - R49
+     - A detour is a whole net's global length over its detailed length,
+       whether or not it crosses the row, ports' nets are not on the worst
+       path list, and the self-test covers only the failing case.
+     - low
+     - Not changed.
+     - ``make gap-crossings-selftest``
+   * - R50
+     - The settings' comments and the plan still described 20 µm gaps and
+       the 15.4% miss.
+     - medium
+     - The comments and the plan describe the gaps of 1.3.
+     - plan, North row gaps
+   * - R51
+     - ``u_cap0`` now lies 10.08 µm from the block edge (30.24 µm before).
+     - low
+     - None needed: the macros are at least 20 µm apart.
+     - sign-off DRC, the kit's extra rules and the trial fill (run r21)
 
 Two further cases of the second review did not hold. In the first, the
 estimator's root gate was thought to stop a run's clock once valid ended, so

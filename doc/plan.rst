@@ -622,7 +622,8 @@ The estimator takes the south band. Its macros sit in two rows facing one
 channel, with a 20 µm keep-out around each:
 
 - north row, unmirrored with pins facing south: ``u_cap0``, ``u_cap1``,
-  ``u_bank1``, west to east;
+  ``u_bank1``, west to east, with ``u_cap0`` on the core's west edge since
+  release 1.3 (North row gaps, below);
 - south row, mirrored with pins facing north: ``u_accum``, ``u_bank0``, with
   ``u_bank0`` directly under ``u_bank1``, bit above bit;
 - ``u_twiddle`` turned R270 with its pins facing west, as a column at the east
@@ -639,6 +640,77 @@ of the north edge, ``scan_in`` on the west and ``scan_out`` on the east.
 The grid has Metal1 rails, Metal5 straps and TopMetal1 straps and pins. The
 SRAMs' Metal4 supply pins are crossed by Metal5 straps in macro grids. Signals
 route on Metal2 to Metal5, and TopMetal2 is left to the chip.
+
+North row gaps
+~~~~~~~~~~~~~~
+
+Every net between the tracking band and the bank channel crosses the north
+row in a gap between its macros. On the layout of release 1.2 (run r19) 159
+nets had cells on both sides of the row, and their midpoints clustered at x =
+300 to 500 µm (51 nets) and 700 to 900 µm (78 nets), around the gaps on
+either side of ``u_cap1``. Release 1.3 puts ``u_cap0`` on the core's west
+edge and gives the 20.16 µm of the west gap to those two gaps
+(``north_gaps`` in ``flow/common.tcl``). ``u_bank1``, ``u_bank0`` and
+``u_twiddle`` keep their places, since the supply pieces over the column are
+part of the chip's view of the block, and the floorplan stage stops if one of
+them moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 12 14 28
+
+   * - gap
+     - x (µm)
+     - width
+     - tracks, Metal2 + Metal4
+     - crossing nets, detailed route (run r21)
+   * - die edge to ``u_cap0``
+     - 0 to 10.08
+     - 10.08 µm
+     - 20 + 20
+     - 0 (``scan_in[4]`` runs along it)
+   * - ``u_cap0`` to ``u_cap1``
+     - 426.72 to 456.96
+     - 30.24 µm
+     - 62 + 62
+     - 79
+   * - ``u_cap1`` to ``u_bank1``
+     - 873.60 to 903.84
+     - 30.24 µm
+     - 62 + 62
+     - 104
+   * - ``u_bank1`` to ``u_twiddle``, lowest 53 µm of the row
+     - 1,606.67 to 1,626.72
+     - 20.05 µm
+     - 41 + 41
+     - 54
+
+Above ``u_twiddle`` the row is open east of ``u_bank1`` (167 µm), and above
+``u_bank1`` east of ``u_cap1``.
+
+The global router works on gcells of 7.2 µm, 15 tracks a layer. The macros'
+width of 416.64 µm is no whole number of gcells, so the gap edges fall inside
+gcells whatever the macros' positions. The router gives a gcell that a macro
+partly covers only the tracks that the macro leaves free, so its capacity
+over each gap equals the gap's tracks (run r21 record), and gcells aligned to
+the gaps would add nothing. Over the row's band the vertical layers keep no
+reserve for pin access, because the band holds no pins: in release 1.2 the
+detailed router filled 40 of the 41 Metal2 tracks of a 20 µm gap without a
+violation. Global routing, however, fills a gap's whole gcells to at most 13
+of their 15 tracks, and a net that finds a gap at that fill goes round by
+another gap, where the detailed route goes straight. With gaps of 20 µm that
+happened to 9 to 17 nets a layout (runs r17 to r19). With the two gaps at
+30.24 µm it happened to none or one net, never on the 500 worst paths, in five
+layouts of three splits of the gaps' width, all from the synthesis netlist of
+release 1.2, which release 1.3 keeps (run r21 record). The gap east of ``u_cap1`` still
+fills to 13 of 15 tracks at global route, since the placer brings more of the
+crossing logic to it as it widens (102 nets at 30.24 µm, 113 at 33.6 µm), so
+one net a layout may still go round there.
+
+Partial blockages of 40% at the gaps' northern mouths keep the placer from
+packing logic where the wires fan out. Each starts at the top of the lower
+of its two macros, so the rows above ``u_bank1`` do not reach into the
+column of its gap.
 
 Technology set-up
 -----------------
@@ -974,8 +1046,8 @@ nearly all of them, and sends 9 to 17 nets a layout round by another gap, 1 to
 1.5 mm further, where the detailed route goes straight. The
 estimate is then pessimistic on the paths through them. A length limit on
 those nets, longer congestion repair and a placement region for the estimator
-did not help (run r19). The miss stays open in ``tb/pending`` after three
-attempts.
+did not help (run r19). Release 1.3 treats the cause in the floorplan (North
+row gaps, above, and Release 1.3, below).
 
 Checks of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1001,3 +1073,70 @@ figure and cause. Beside the checks of 1.1, release 1.2 has these:
   checked against the density rules.
 - ``make lef-pins`` holds the hand-off LEF to the 1.1 pin and strap list, and
   the integration notes compare the port arcs of the 1.2 Liberty with 1.1's.
+
+Release 1.3: the north row's gaps
+---------------------------------
+
+Release 1.3 keeps the RTL, the synthesis netlist, the pins, the straps and
+every margin of 1.2, and changes the floorplan of the north macro row. The
+gap at the core's west edge is closed, and the gaps either side of
+``u_cap1`` widen from 20.16 to 30.24 µm (North row gaps, above). With 20 µm
+gaps the global router sent 9 to 17 nets a layout round the row that the
+detailed router took straight through, and one of them on the 500 worst paths
+made the estimate 15.4% slow. With the wider gaps none or one net a layout
+goes round, none on the worst paths in five layouts, and no path of the 500
+is over 10% (runs/r21_crossings.rst).
+
+Two flow changes come with it. The clock root cells are put on sites of the
+top row and fixed before legalization, which had once moved an enable flop
+45 µm from the clock pin, past the 40 µm that the tree stage allows. And the
+mouth blockage of each gap starts at the lower of its two macros' tops.
+
+Measured on the layout of release 1.3 (run r21, sign-off figures unless
+noted):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.2
+     - release 1.3
+     - goal
+   * - standard-cell area
+     - 531,449 µm²
+     - 534,250 µm²
+     - 528,200 µm²
+   * - placed standard cells
+     - 39,826
+     - 39,924
+     - 38,500
+   * - RC correlation, worst of 500 paths
+     - +15.43%
+     - −5.84%
+     - within 10%
+   * - nets routed globally 200 µm longer than in detail
+     - 9, one on the worst paths
+     - 1, none on the worst paths
+     - none on the worst paths
+   * - wire length
+     - 1,809,205 µm
+     - 1,773,859 µm
+     -
+
+The area and cell goals stay missed. The floorplan change moved them by
++2,801 µm² and +98 cells, inside the spread between layouts of one netlist,
+and their causes are those of 1.2. Sign-off's setup figure and the flow's
+differ by the Liberty revision each reads (run r21 record), and the flow keeps
+the kit's, the slower of the two.
+
+Checks of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+The checks of 1.2 hold, and ``make gap-crossings`` joins the own checks of
+``make signoff``: it fails when a net of the 500 worst paths is routed
+globally more than 200 µm longer than in detail, and its self-test must see
+such a net rejected. The floorplan stage stops when ``u_bank1``, ``u_bank0``
+or ``u_twiddle`` leaves its 1.1 place, and ``make lef-pins`` holds the LEF to
+1.1's pins and straps as before.
+
