@@ -243,6 +243,13 @@ keeps the SDC's derates on both, and so aims its repairs at a timing about
 either way. Nothing was changed for this, and no pending row is written,
 since no target fails on it.
 
+This reading was wrong, as run r21 found on three more paths: sign-off
+applies the SDC's derates to data paths too. Its timing reads the router
+platform's copy of the standard-cell Liberty (revision 0.1.3), where the
+flow reads the kit's (0.1.4), whose larger pin capacitances make the flow's
+data paths about 5% slower. With the flow's derate on data set to 1 the two
+differences happened to cancel (runs/r21_crossings.rst).
+
 The kit's extra DRC rules and the trial fill
 --------------------------------------------
 
