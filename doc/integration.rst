@@ -6,7 +6,8 @@ of the demodulator (one per polarization). These notes give what the chip top
 must meet and what it may assume when it places, connects, times, powers,
 fills and tests the block. Ports and registers are specified in interface.rst.
 Figures come from run r08 unless a row names another. Release 1.1 is an ECO of
-release 1.0, and release 1.2 a new layout of the 1.1 function. What each
+release 1.0, release 1.2 a new layout of the 1.1 function, and release 1.3
+the layout of 1.2 with a new floorplan of the north macro row. What each
 changes for the chip is listed at the end.
 
 Outline and pins
@@ -510,3 +511,72 @@ What changes:
   every density rule of the kit (runs r17 and r19), and the kit's extra DRC
   rules found nothing on the 1.2 GDS. The block's own densities before fill are within
   1 point of 1.1's, so the chip's fill must again reach inside the outline.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the 1.2 netlist. The gap at the core's west
+edge in the north macro row is closed and the gaps either side of ``u_cap1``
+are wider (plan.rst, Release 1.3), so that global routing no longer sends
+nets round the row. It takes the place of 1.2 in the chip without a change
+there. Figures are from its sign-off (run r21).
+
+What does not change:
+
+- the outline, the core and the die, every signal pin by name, layer,
+  position and size, and the TopMetal1 straps and supply pieces: ``make
+  lef-pins`` finds all 328 pin shapes of the 1.1 LEF in the 1.3 LEF;
+- the keep-outs, the layers, the supplies, the power grid and the IR-drop
+  shares (0.5% for the block, 2.5% for the chip). ``u_cap0`` and ``u_cap1``
+  move 20.16 and 10.08 µm west inside the block, and the other macros stay;
+- the RTL and the synthesis netlist, so the register map and every outcome at
+  the ports are those of 1.2;
+- the clock and reset ports and their rules, the port budgets and the modes.
+
+What changes:
+
+- Power. Sign-off's figure at the sustained workload is 31.07 mW with the
+  SRAMs (30.93 mW in 1.2). The static drop is 0.047% on the worse rail
+  (0.57 mV), against 0.062% in 1.2.
+- Clock insertion. The tree builder kept some skew on purpose this time, so
+  the registers' mean arrival after the clock pins is 30 to 60 ps later than
+  in 1.2:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 25 25 25 25
+
+     * - clock
+       - slow
+       - typical
+       - fast
+     * - ``clk``
+       - 1.556 ns
+       - 1.024 ns
+       - 0.710 ns
+     * - ``axil_clk``
+       - 1.575 ns
+       - 0.997 ns
+       - 0.683 ns
+
+- The timing views. ``make lib-arcs`` at the slow corner, against 1.2: the
+  clock-to-output of ``m_axis_tdata`` moves from 1.86 to 2.91 ns to 2.48 to
+  3.38 ns, since the skew that the tree builder kept falls on the output
+  registers, and ``scan_out`` leaves 0.3 to 0.4 ns later (2.32 to 2.74 ns from
+  ``clk`` flops, 3.79 to 3.86 ns from ``axil_clk`` flops). The hold
+  requirement of ``s_axis_tdata`` moves from 0.74 to 0.98 ns to 0.66 to
+  1.07 ns, and that of the AXI4-Lite data, strobe and address inputs rises by
+  0.04 to 0.10 ns, to 0.87 to 1.07 ns. ``s_axil_rdata`` leaves 2.08 to 2.47 ns
+  after ``axil_clk`` (2.05 to 2.42 ns in 1.2). The block meets every port
+  budget in both modes, and a top that closed its timing against 1.2's views
+  must time the block again with 1.3's.
+- The scan chains. The same 2,878 flops are stitched afresh by location in 8
+  chains of 360 or 359 flops, and only chain 6 passes from ``clk`` to
+  ``axil_clk``, once, through a lockup latch. The order of the flops changes,
+  so a pattern set generated for 1.2 does not fit.
+- The cell counts: 39,924 placed cells and 534,250 µm² of standard cells,
+  against 39,826 and 531,449 µm² in 1.2.
+- Metal fill. A trial fill of a copy of the 1.3 GDS met every density rule of
+  the kit (run r21), and the kit's extra DRC rules (862) found nothing on the
+  1.3 GDS.
+
