@@ -281,6 +281,27 @@ stage that measures them.
      - none
      - 0
      - 1,083,561 µm², 52%
+   * - r21a to r21e
+     - gaps of the north row on the 1.2 netlist, at global and detailed route
+       (layouts to ``5_route``, record only)
+     - 7602987
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r21
+     - release 1.3: the north row's gaps, GDS and sign-off with ``--record``
+       (SIGNOFF OPEN: the area and cell goals), own checks, the kit's extra
+       DRC rules and the trial fill
+     - f5fd1ed
+     - +0.987
+     - 0
+     - +0.099 (fast)
+     - none
+     - 0
+     - 1,086,362 µm², 52%
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
@@ -300,9 +321,11 @@ go), ``r15_flow.rst`` (layout settings for area on the 1.1 RTL),
 ``r16_recovery.rst`` (the RTL of 1.2 and its layout), ``r17_release.rst``
 (sign-off of release 1.2), ``r18_clean.rst`` (release 1.2 from a clean
 checkout), ``r19_correlation.rst`` (the RC correlation of 1.2, and the
-layout and sign-off after it) and ``r20_clean.rst`` (that layout from a clean
-checkout, and its release bars). The placement pictures are ``r01_place.png``
+layout and sign-off after it), ``r20_clean.rst`` (that layout from a clean
+checkout, and its release bars) and ``r21_crossings.rst`` (the north row's
+gaps of release 1.3, its layout and sign-off). The placement pictures are ``r01_place.png``
 and ``r06_place.png``, and the routed block is ``r08_routed.png`` (release
 1.0), ``r11_routed.png`` (release 1.1), ``r17_routed.png`` and
-``r19_routed.png`` (release 1.2 before and after run r19). ``signoff.csv`` holds the figures of
+``r19_routed.png`` (release 1.2 before and after run r19) and
+``r21_routed.png`` (release 1.3). ``signoff.csv`` holds the figures of
 the last whole sign-off run, which its record check compares.

@@ -13,7 +13,7 @@ gds = "build/pnr/final.gds"
 extra_rules = false
 
 
-# RELEASE 1.2 GOALS
+# GOALS OF RELEASES 1.2 AND 1.3
 # Area, cell count and power 10% below release 1.1 (586,918 um2, 42,787 cells), with sign-off's power no
 # higher than 1.1's 35.80 mW. The workload power of the idle-power step is held by scripts/idle_power.tcl.
 [[goal]]
