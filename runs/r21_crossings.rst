@@ -67,9 +67,10 @@ y = 567.74 µm, where ``u_twiddle`` stands beside the row:
      - 21
      - 19
 
-The gaps of the south row (``u_accum`` to ``u_bank0``, 188 µm, and
-``u_bank0`` to ``u_twiddle``) carried the same nets on both routes, within
-two. Nine nets had a global route more than 200 µm longer than the detailed
+In the south row the gap between ``u_accum`` and ``u_bank0``, 188 µm wide,
+was crossed by 83 nets at global route and 92 in detail, and the one between
+``u_bank0`` and ``u_twiddle`` by 12 and 11 (88 and 90, 18 and 17 in run
+r21). No detoured net went through them. Nine nets had a global route more than 200 µm longer than the detailed
 one. Seven of them went round by the die's west edge or east of ``u_twiddle``
 where the detailed route crossed between ``u_cap1`` and ``u_bank1``, and one,
 ``u_est.u_power4._2104_`` (1,188 µm against 323 µm), lay on the worst path.
@@ -107,9 +108,9 @@ stops if one of the first three moves. Two other causes were weighed:
   origin and no macro positions put both edges of every gap on gcell lines.
   Not taken.
 - Top-level cells that talk to ``u_est`` placed on the side of their loads.
-  The crossing nets are mostly the lanes' samples into the estimator, its
-  seed back to the loop and the placer's buffers on them, which cross the
-  row whatever side their drivers take. Not tried.
+  Of the 159 crossing nets, 104 are top-level nets, the placer's and the
+  repair's buffer nets among them. Which of them could stay on one side was
+  not traced. Not tried.
 
 The review of the change (design_review.rst, R38 to R51) found that the rows
 above the lower ``u_bank1`` reached into the column of its gap, and the mouth
@@ -182,12 +183,12 @@ moves the cells in their way instead (at most 7.6 µm in run r21), and the
 farthest root cell lies 34.7 µm from the pin.
 
 No path of the 500 is over 10% in any of the new layouts, and no detoured net
-lies on one of them. In every gap the global and detailed routes now cross
-with the same nets, within one. The gap east of ``u_cap1`` still fills its
+lies on one of them. In each gap of the north row the global and detailed
+routes now cross with the same number of nets, within one. The gap east of ``u_cap1`` still fills its
 whole gcells to 13 of 15 at global route, because the placer brings more of
 the crossing logic to it the wider it is (102 nets at 30.24 µm, 113 at
 33.6 µm), and one net a layout goes round to the gap west of ``u_cap1``,
-about 0.9 mm further. That gap fills to 9 to 12 of 15. Equal gaps are kept.
+0.76 to 0.90 mm further. That gap fills to 9 to 12 of 15. Equal gaps are kept.
 
 Run r21, cut at y = 567.74 µm:
 
@@ -275,9 +276,8 @@ The ten worst paths of each::
     +3.44%  best_value[8] -> best_value[27]              -1.84%  cfg_abort_gap[10] -> u_lock.coherence_sum[15]
 
 The two paths from ``s_axis_tvalid`` run from the west edge to the gate
-enables at the middle of the north edge on a long Metal5 wire, which the
-estimate takes about 6% light in both releases. The +3.7% paths of r19 ran
-through the detoured reset and peak nets of the accumulator.
+enables near the middle of the north edge. In run r19's record such a path
+read light on a long Metal5 wire, and these were not traced further.
 
 Sign-off
 --------
@@ -408,10 +408,10 @@ Release 1.2 against 1.3
      - ``u_accumulator.accum_write_address[0]`` into the accumulation SRAM
        in shift (+0.099 ns)
 
-The cell classes come from ``make breakdown``. The shorter wire (−2.0%)
-follows the wider gaps. The delay and hold cells grew by 106 and the clock
-skew by 0.14 ns. The tree builder's skew on purpose is the one difference in
-the clock tree stage's log, but the hold cells were not traced to it.
+The cell classes come from ``make breakdown``. The wire is 2.0% shorter. The
+delay and hold cells grew by 106 and the clock skew by 0.14 ns. The clock
+tree stage's log differs from r19's in the skew kept on purpose, but the
+hold cells were not traced to it.
 
 Not closed
 ----------
