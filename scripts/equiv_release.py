@@ -200,6 +200,195 @@ prep -top harness
     sys.exit(0 if result.returncode == 0 and status and status[-1] == "PASS" else 1)
 
 
+
+# INDUCTION MITER
+# The reference copy has every module and the package renamed, so both versions load into one design.
+# The invariants are asserted next to the paired outputs, so they strengthen the induction and are
+# themselves proved.
+def induct(args):
+    folder = pathlib.Path(args.folder).resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    module = args.module
+    checker = args.checker
+
+    declared = set()
+    for path in args.old:
+        declared |= set(re.findall(r"^\s*(?:module|package)\s+(\w+)", pathlib.Path(path).read_text(), flags=re.M))
+    old_files = []
+    for path in args.old:
+        text = pathlib.Path(path).read_text()
+        for name in declared:
+            text = re.sub(rf"\b{name}\b", f"{name}_old", text)
+        copy = folder / f"old_{pathlib.Path(path).name}"
+        copy.write_text(text)
+        old_files.append(str(copy))
+
+    (folder / "read.ys").write_text(f"""read_verilog {args.kit}
+read_slang --threads 4 {' '.join(old_files)} {' '.join(args.new)} {args.invariants} --top {module}_old --top {module} --top {checker}
+proc
+chformal -remove {module}_old {module}
+write_json {folder}/read.json
+""")
+    subprocess.run(["yosys", "-q", "-l", str(folder / "read.log"), "-s", str(folder / "read.ys")],
+                   check=True, stdout=subprocess.DEVNULL)
+    design = json.loads((folder / "read.json").read_text())["modules"]
+
+    def port_table(name):
+        return {port: (data["direction"], len(data["bits"])) for port, data in design[name]["ports"].items()}
+
+    old_ports = port_table(f"{module}_old")
+    new_ports = port_table(module)
+    if set(old_ports) != set(new_ports):
+        fail("ports differ: " + " ".join(sorted(set(old_ports) ^ set(new_ports))))
+    for name, kind in old_ports.items():
+        if new_ports[name] != kind:
+            fail(f"{name} is {kind} against {new_ports[name]}")
+
+    # SIGNALS THE INVARIANTS READ
+    watched = {"old": [], "new": []}
+    for name, (direction, width) in port_table(checker).items():
+        side, _, signal = name.partition("_")
+        if direction != "input" or side not in watched or not signal:
+            fail(f"{checker}: port {name} is not an input named old_SIGNAL or new_SIGNAL")
+        side_module = design[f"{module}_old" if side == "old" else module]
+        if signal not in side_module["netnames"]:
+            fail(f"{checker}: no signal {signal} in the {side} {module}")
+        if len(side_module["netnames"][signal]["bits"]) != width:
+            fail(f"{checker}: {name} is {width} bits against {len(side_module['netnames'][signal]['bits'])}")
+        watched[side].append(signal)
+
+    cuts = {side: [] for side in watched}
+    for name in args.cut:
+        side, _, signal = name.partition("_")
+        if signal not in watched.get(side, []):
+            fail(f"cut {name} is not an input of {checker}")
+        cuts[side].append(signal)
+
+    # Signals come out of their module through expose, which keeps the name as the port name
+    def expose(cut):
+        lines = [f"read_json {folder}/read.json"]
+        for side, side_module, side_ports in (("old", f"{module}_old", old_ports), ("new", module, new_ports)):
+            shown = [signal for signal in watched[side] if signal not in side_ports]
+            if cut:
+                shown = [signal for signal in shown if signal not in cuts[side]]
+                lines += [f"expose -input {side_module}/{signal}" for signal in cuts[side]]
+            lines += [f"expose {side_module}/{signal}" for signal in shown]
+        return "\n".join(lines) + "\n"
+
+    inputs = {name: width for name, (direction, width) in old_ports.items()
+              if direction == "input" and name != "scan_en"}
+    outputs = {name: width for name, (direction, width) in old_ports.items() if direction == "output"}
+
+    def pins(side, module_ports):
+        connections = [f".{name}({name})" for name in inputs]
+        connections += [f".{name}(output_{side}_{name})" for name in outputs]
+        connections += [f".{signal}({side}_{signal})" for signal in watched[side] if signal not in outputs]
+        if "scan_en" in module_ports:
+            connections.append(".scan_en(1'b0)")
+        return ", ".join(connections)
+
+    # HARNESS
+    # A cut signal is a free input of the harness, held to its value by the assumptions alone
+    def harness(cut):
+        lines = ["module harness ("]
+        ports = [f"  input wire [{width - 1}:0] {name}" for name, width in inputs.items()]
+        ports += [f"  input wire [{widths[(side, signal)] - 1}:0] {side}_{signal}"
+                  for side in cuts for signal in cuts[side] if cut]
+        lines.append(",\n".join(ports))
+        lines.append(");")
+        for name, width in outputs.items():
+            lines.append(f"  wire [{width - 1}:0] output_old_{name};")
+            lines.append(f"  wire [{width - 1}:0] output_new_{name};")
+        for side in watched:
+            for signal in watched[side]:
+                width = widths[(side, signal)]
+                if signal in outputs:
+                    lines.append(f"  wire [{width - 1}:0] {side}_{signal} = output_{side}_{signal};")
+                elif not (cut and signal in cuts[side]):
+                    lines.append(f"  wire [{width - 1}:0] {side}_{signal};")
+        lines.append(f"  {module}_old u_old ({pins('old', old_ports)});")
+        lines.append(f"  {module} u_new ({pins('new', new_ports)});")
+        connections = [f".{side}_{signal}({side}_{signal})" for side in watched for signal in watched[side]]
+        lines.append(f"  {checker} u_invariants ({', '.join(connections)});")
+        lines.append("  always @* begin")
+        lines += [f"    assert (output_old_{name} == output_new_{name});" for name in outputs]
+        lines.append("  end")
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
+
+    widths = {}
+    for side, side_module in (("old", f"{module}_old"), ("new", module)):
+        for signal in watched[side]:
+            widths[(side, signal)] = len(design[side_module]["netnames"][signal]["bits"])
+
+    # Every register and latch starts at 0, as in dsec
+    for stage, cut in (("lemma", False), ("model", True)):
+        (folder / f"{stage}_expose.ys").write_text(expose(cut) + f"write_json {folder}/{stage}_ports.json\n")
+        (folder / f"{stage}_harness.v").write_text(harness(cut))
+        (folder / f"{stage}.ys").write_text(f"""script {folder}/{stage}_expose.ys
+read_verilog -formal {folder}/{stage}_harness.v
+hierarchy -top harness
+proc
+flatten
+opt_clean
+setundef -zero -init
+write_rtlil {folder}/{stage}.il
+""")
+        subprocess.run(["yosys", "-q", "-l", str(folder / f"{stage}.log"), "-s", str(folder / f"{stage}.ys")],
+                       check=True, stdout=subprocess.DEVNULL)
+
+    # ASSUMPTIONS
+    # Each assumption must hold for every value of the signals it reads, registers included. It is
+    # proved on the uncut model with BDDs, which settle multiplier identities that stall SAT.
+    lemmas = 0
+    if re.search(r"\bassume\b", re.sub(r"//.*", "", pathlib.Path(args.invariants).read_text())):
+        (folder / "lemma_aig.ys").write_text(f"""read_rtlil {folder}/lemma.il
+chformal -assert -remove
+chformal -assume -assume2assert
+chformal -lower
+clk2fflogic
+opt -full
+techmap
+opt -fast
+setundef -zero -undriven
+dffunmap
+aigmap
+write_aiger -zinit {folder}/lemma.aig
+""")
+        subprocess.run(["yosys", "-q", "-l", str(folder / "lemma_aig.log"), "-s", str(folder / "lemma_aig.ys")],
+                       check=True, stdout=subprocess.DEVNULL)
+        lemmas = int((folder / "lemma.aig").read_bytes().split(b"\n", 1)[0].split()[6])
+        result = subprocess.run(["yosys-abc", "-c", f"read {folder}/lemma.aig; comb; cone -O 0 -R {lemmas}; "
+                                 "orpos; collapse; strash; iprove"], cwd=folder, capture_output=True, text=True)
+        (folder / "lemma_abc.log").write_text(result.stdout + result.stderr)
+        if "UNSATISFIABLE" not in result.stdout:
+            print(f"{lemmas} assumptions, not proved ({(result.stdout.strip().splitlines() or ['no answer'])[-1]})")
+            sys.exit(1)
+
+    # K-INDUCTION
+    (folder / "induct.sby").write_text(f"""[options]
+mode prove
+multiclock on
+depth {args.depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_rtlil model.il
+prep -top harness
+
+[files]
+{folder}/model.il
+""")
+    result = subprocess.run(["sby", "-f", "induct.sby"], cwd=folder, capture_output=True, text=True)
+    (folder / "sby.log").write_text(result.stdout + result.stderr)
+    status = re.findall(r"DONE \((\w+)", result.stdout)
+    failing = sorted(set(re.findall(r"Assert failed in \S+: (\S+)", result.stdout)))
+    print(f"{len(outputs)} outputs, {sum(len(names) for names in watched.values())} signals in the invariants, "
+          f"{lemmas} assumptions proved, status {status[-1] if status else 'none'}{', failing ' + ' '.join(failing) if failing else ''}")
+    sys.exit(0 if result.returncode == 0 and status and status[-1] == "PASS" else 1)
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 
@@ -227,6 +416,19 @@ command.add_argument("--kit", required=True)
 command.add_argument("--old", nargs="+", required=True)
 command.add_argument("--new", nargs="+", required=True)
 command.set_defaults(run=gate)
+
+
+command = commands.add_parser("induct")
+command.add_argument("module")
+command.add_argument("folder")
+command.add_argument("--kit", required=True)
+command.add_argument("--invariants", required=True)
+command.add_argument("--checker", required=True)
+command.add_argument("--depth", type=int, default=2)
+command.add_argument("--cut", nargs="*", default=[])
+command.add_argument("--old", nargs="+", required=True)
+command.add_argument("--new", nargs="+", required=True)
+command.set_defaults(run=induct)
 
 args = parser.parse_args()
 args.run(args)

@@ -151,6 +151,32 @@ prove_gate() {
   fi
 }
 
+# INDUCTION
+# The reference side reads its own copy of every file the case uses, the new side the current one.
+prove_induct() {
+  local old_files=() new_files=() unit status=0
+  if [ -z "$invariants" ]; then
+    report_fail "$name" "induct needs invariants= in the table"
+    return
+  fi
+  for unit in cr_pkg cr_clock_gate ${uses//,/ }; do
+    old_files+=("$old_rtl/$unit.sv")
+    new_files+=("$rtl/$unit.sv")
+  done
+  timeout "$seconds" python3 "$helper" induct "$top" "$work" --kit "$kit_gate" --invariants "$invariants" \
+    --checker "$(basename "${invariants%.sv}")" --depth "$depth" --cut ${cuts//,/ } \
+    --old "${old_files[@]}" --new "${new_files[@]}" > "$work/induct.log" 2>&1 || status=$?
+  if [ $status -eq 0 ]; then
+    report_pass "$name" "induct" "$(elapsed)"
+  elif [ $status -eq 124 ]; then
+    report_fail "$name" "induction did not finish within $seconds s"
+  elif [ $status -eq 1 ]; then
+    report_fail "$name" "not proved, $(tail -1 "$work/induct.log")"
+  else
+    report_fail "$name" "$(grep -v '^\s*$' "$work/induct.log" | tail -1)"
+  fi
+}
+
 # PACKAGE
 # Every constant of the reference package keeps its width and value, so the new package can stand in for it.
 prove_package() {
@@ -180,6 +206,9 @@ while read -r file case method seconds options; do
   lanes=""
   wrapper=""
   macros=no
+  invariants=""
+  cuts=""
+  depth=2
   for option in $options; do
     case "$option" in
       top=*) top=${option#top=} ;;
@@ -188,6 +217,9 @@ while read -r file case method seconds options; do
       lanes=*) lanes=${option#lanes=} ;;
       wrapper=*) wrapper=$(dirname "$table")/${option#wrapper=} ;;
       macros) macros=yes ;;
+      invariants=*) invariants=$(dirname "$table")/${option#invariants=} ;;
+      cut=*) cuts=${option#cut=} ;;
+      depth=*) depth=${option#depth=} ;;
       *) report_fail "$name" "unknown option '$option' in the table"; continue 2 ;;
     esac
   done
@@ -199,6 +231,7 @@ while read -r file case method seconds options; do
     dsec) prove_dsec ;;
     gate) prove_gate ;;
     package) prove_package ;;
+    induct) prove_induct ;;
     lockstep) covered+=("$case") ;;
     *) report_fail "$name" "unknown method '$method' in the table" ;;
   esac

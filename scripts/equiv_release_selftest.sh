@@ -8,6 +8,7 @@ work=${EQUIV_RELEASE_DIR:-/var/cache/siaya_cr/equiv_release}/selftest
 faults=(
   "cr_rotator|    y_i <= saturate(i_rounded);|    y_i <= saturate(i_rounded) ^ SYM_W'(1);"
   "cr_loop|      frequency <= '0;|      frequency <= PHASE_W'(1);"
+  "est_accum|    seed_bin <= best_bin;|    seed_bin <= best_bin ^ 9'd1;"
 )
 
 failed=0
