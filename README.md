@@ -91,8 +91,10 @@ Open at 1.3:
 - one net a layout still goes round at global route, because the gap east of
   `u_cap1` fills to 13 of its 15 tracks a gcell there; none of five layouts
   had it on a worst path, but nothing holds it off them.
-- the proofs of `cr_lock` and `est_accum` against 1.1 end undecided; both
-  rest on the lockstep run and on random comparisons of the modules.
+- the proof of `cr_lock` against 1.1 gives no answer within 600 s, by
+  induction with its registers related as by `dsec` before it; it rests on
+  the lockstep run and on random comparisons of the module. `est_accum` is now
+  proved by induction (tb/README.rst, Release equivalence).
 - five mutants that no test can catch, the same as at 1.1 (tb/README.rst,
   Known survivors).
 - sign-off's RTL equivalence rests on random cycles for 504 of its 10,152
