@@ -209,9 +209,9 @@ for line in open(args.paths):
     path_count += 1
     for pin in re.findall(r"\{[^}]*\}|\S+", fields[2]):
         pin = plain(pin)
-        if pin in ("^", "v") or "/" not in pin:
+        if pin in ("^", "v"):
             continue
-        owner, _, name = pin.rpartition("/")
+        owner, _, name = pin.rpartition("/") if "/" in pin else ("PIN", "", pin)
         if (owner, name) in pin_net:
             worst_nets.add(pin_net[owner, name])
 if not worst_nets:
