@@ -455,7 +455,8 @@ the row.
        whether or not it crosses the row, ports' nets are not on the worst
        path list, and the self-test covers only the failing case.
      - low
-     - Not changed.
+     - A path's port now counts by the net of its DEF pin. The detour and
+       the self-test are not changed.
      - ``make gap-crossings-selftest``
    * - R50
      - The settings' comments and the plan still described 20 µm gaps and
