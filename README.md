@@ -28,12 +28,13 @@ f5fd1ed (run r21); later commits change no RTL or layout script. Sign-off
 gives `SIGNOFF OPEN siaya_cr: 28 passed; open: goals`: every check of the
 sign-off command passes but two of the release's own goals, area and cell
 count, which stand in `tb/pending` with their figures and causes after three
-attempts each, so release 1.3 is not signed off. The RC correlation, which
-release 1.2 missed on one path, passes. `make signoff` from a clean checkout
-rebuilt the same DEF byte for byte and gave the same verdict and figures, and
-with the release bars sign-off fails on the two goals alone (run r22). Release 1.2 stays buildable from
-commit 8e0fa16, and releases 1.0 and 1.1 from commit 6afaa43 (`RELEASE=1 make
-signoff` there).
+attempts each, so release 1.3 is not signed off. Of the project's own checks
+only the release proof of `cr_lock` fails, as it gives no answer. The RC
+correlation, which release 1.2 missed on one path, passes. `make signoff`
+from a clean checkout rebuilt the same DEF byte for byte and gave the same
+verdict and figures, and with the release bars sign-off fails on the two
+goals alone (run r22). Release 1.2 stays buildable from commit 8e0fa16, and
+releases 1.0 and 1.1 from commit 6afaa43 (`RELEASE=1 make signoff` there).
 
 | target | limit | 1.1 | 1.2 | 1.3 | run |
 | --- | --- | --- | --- | --- | --- |
