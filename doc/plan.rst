@@ -699,10 +699,11 @@ detailed router filled 40 of the 41 Metal2 tracks of a 20 µm gap without a
 violation. Global routing, however, fills a gap's whole gcells to at most 13
 of their 15 tracks, and a net that finds a gap at that fill goes round by
 another gap, where the detailed route goes straight. With gaps of 20 µm that
-happened to 9 to 17 nets a layout (runs r17 to r19). With the two gaps at
-30.24 µm it happened to none or one net, never on the 500 worst paths, in five
-layouts of three splits of the gaps' width, all from the synthesis netlist of
-release 1.2, which release 1.3 keeps (run r21 record). The gap east of ``u_cap1`` still
+happened to 9 to 17 nets a layout (runs r17 to r19). With the west gap's
+width given to the two gaps it happened to none or one net, never on the 500
+worst paths, in five layouts of three splits (30.24 and 30.24 µm, 33.6 and
+26.88 µm, 26.88 and 33.6 µm), all from the synthesis netlist of release 1.2,
+which release 1.3 keeps (run r21 record). The gap east of ``u_cap1`` still
 fills to 13 of 15 tracks at global route, since the placer brings more of the
 crossing logic to it as it widens (102 nets at 30.24 µm, 113 at 33.6 µm), so
 one net a layout may still go round there.
