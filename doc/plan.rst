@@ -704,8 +704,8 @@ width given to the two gaps it happened to none or one net, never on the 500
 worst paths, in five layouts of three splits (30.24 and 30.24 µm, 33.6 and
 26.88 µm, 26.88 and 33.6 µm), all from the synthesis netlist of release 1.2,
 which release 1.3 keeps (run r21 record). The gap east of ``u_cap1`` still
-fills to 13 of 15 tracks at global route, since the placer brings more of the
-crossing logic to it as it widens (102 nets at 30.24 µm, 113 at 33.6 µm), so
+fills to 13 of 15 tracks at global route, since the nets that cross there grow
+in number as it widens (72 at 20.16 µm, 102 at 30.24 µm, 113 at 33.6 µm), so
 one net a layout may still go round there.
 
 Partial blockages of 40% at the gaps' northern mouths keep the placer from

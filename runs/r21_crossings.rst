@@ -185,8 +185,8 @@ farthest root cell lies 34.7 µm from the pin.
 No path of the 500 is over 10% in any of the new layouts, and no detoured net
 lies on one of them. In each gap of the north row the global and detailed
 routes now cross with the same number of nets, within one. The gap east of ``u_cap1`` still fills its
-whole gcells to 13 of 15 at global route, because the placer brings more of
-the crossing logic to it the wider it is (102 nets at 30.24 µm, 113 at
+whole gcells to 13 of 15 at global route, since the nets that cross there
+grow in number as it widens (72 at 20.16 µm, 102 at 30.24 µm, 113 at
 33.6 µm), and one net a layout goes round to the gap west of ``u_cap1``,
 0.76 to 0.90 mm further. That gap fills to 9 to 12 of 15. Equal gaps are kept.
 
