@@ -130,7 +130,8 @@ lockstep-selftest:
 equiv-release:
 	scripts/equiv_release.sh
 
-# Copies of rtl/ with cr_rotator, cr_loop and est_accum each broken in one bit. Each must be rejected by name.
+# Copies of rtl/ with cr_rotator, cr_loop, est_accum and cr_lock each broken in one bit. Each must be rejected
+# by name.
 equiv-release-selftest:
 	scripts/equiv_release_selftest.sh
 

@@ -33,11 +33,8 @@ signoff_step() {
 }
 
 step model python3 -m pytest -q model
-# Every RTL file changed since release 1.1 against its 1.1 version. cr_lock gives no answer and is left to
-# the lockstep run of make signoff (tb/pending).
-step equiv-release scripts/equiv_release.sh cr_pkg cr_rotator cr_phase_detector cr_lane/LANE=0 cr_lane/LANE=1 \
-  cr_lane/LANE=2 cr_lane/LANE=3 cr_lane/LANE=4 cr_loop est_power4 est_butterfly est_fft est_capture est_ctrl \
-  est_accum cr_regs cr_core_if/LANES=3 cr_core_if/LANES=4 cr_core_if/LANES=5
+# Every RTL file changed since release 1.1 against its 1.1 version
+step equiv-release scripts/equiv_release.sh
 step function signoff_step signoff/siaya_cr.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
 step synthesis make synth
 step cells bash -c 'make check-cells && make check-cells-selftest'

@@ -201,6 +201,197 @@ prep -top harness
 
 
 
+# CLOCK CASES
+# An AIG from clk2fflogic muxes every register between its held and its sampled value on a clock edge,
+# so a multiplier behind the register meets the other version's multiplier only through that mux, and
+# SAT stalls on the pair. Here the miter is unrolled over depth + 1 frames with each clock fixed to 0 or
+# 1 in each frame, case by case. The muxes then fold, equal multipliers on equal operands hash to one
+# node, and the cases go to ABC together as one combinational AIG. A gated clock is an internal node, so
+# each case also requires the node to have its fixed value.
+def read_aag(source):
+    lines = pathlib.Path(source).read_text().splitlines()
+    header = lines[0].split()
+    if header[0] != "aag":
+        fail(f"{source} is not an ASCII AIGER file")
+    counts = [int(field) for field in header[1:]] + [0] * (9 - len(header[1:]))
+    _, inputs, latches, outputs, ands, bad = counts[:6]
+    if counts[6] or counts[7] or counts[8]:
+        fail(f"{source} has constraints or liveness properties")
+    row = 1
+    input_literals = [int(lines[row + index]) for index in range(inputs)]
+    row += inputs
+    latch_rows = [[int(field) for field in lines[row + index].split()] for index in range(latches)]
+    if any(len(fields) > 2 and fields[2] != 0 for fields in latch_rows):
+        fail(f"{source} has latches that do not start at 0")
+    row += latches + outputs
+    bad_literals = [int(lines[row + index]) for index in range(bad)]
+    row += bad
+    gates = [[int(field) for field in lines[row + index].split()] for index in range(ands)]
+    return input_literals, latch_rows, bad_literals, gates
+
+
+def clock_split(source, clocks, depth, goal, constraints, path, free_start):
+    input_literals, latch_rows, bad_literals, gates = read_aag(source)
+    constraints = [bad_literals[index] for index in constraints]
+
+    # Cone of the goal and the constraints, across frames
+    fanins = {out >> 1: (left >> 1, right >> 1) for out, left, right in gates}
+    next_state = {fields[0] >> 1: fields[1] >> 1 for fields in latch_rows}
+    stack, cone = [literal >> 1 for literal in [bad_literals[goal]] + constraints], set()
+    while stack:
+        variable = stack.pop()
+        if variable in cone:
+            continue
+        cone.add(variable)
+        stack.extend(fanins.get(variable, ()))
+        if variable in next_state:
+            stack.append(next_state[variable])
+    gates = [gate for gate in gates if gate[0] >> 1 in cone]
+    latch_rows = [fields for fields in latch_rows if fields[0] >> 1 in cone]
+    input_literals = [literal for literal in input_literals if literal >> 1 in cone]
+    clock_variables = sorted({literal >> 1 for literal in clocks} & cone)
+    ands, inputs, hashed = [], [], {}
+    counter = [0]
+
+    def fresh():
+        counter[0] += 1
+        return 2 * counter[0]
+
+    def conjunction(left, right):
+        if left == 0 or right == 0 or left == right ^ 1:
+            return 0
+        if left == 1 or left == right:
+            return right
+        if right == 1:
+            return left
+        key = (max(left, right), min(left, right))
+        if key not in hashed:
+            hashed[key] = fresh()
+            ands.append((hashed[key],) + key)
+        return hashed[key]
+
+    def disjunction(literals):
+        result = 0
+        for literal in literals:
+            result = conjunction(result ^ 1, literal ^ 1) ^ 1
+        return result
+
+    def equal(left, right):
+        return disjunction([conjunction(left, right), conjunction(left ^ 1, right ^ 1)])
+
+    # One set of inputs for all cases, so that the cases share their logic
+    start = {}
+    for fields in latch_rows:
+        start[fields[0]] = 0
+        if free_start:
+            start[fields[0]] = fresh()
+            inputs.append(start[fields[0]])
+    frame_inputs = []
+    for frame in range(depth + 1):
+        frame_inputs.append({literal: fresh() for literal in input_literals})
+        inputs.extend(frame_inputs[-1].values())
+
+    targets = []
+
+    def explore(frame, state, condition, clean):
+        for choice in range(1 << len(clock_variables)):
+            fixed = {variable: (choice >> index) & 1 for index, variable in enumerate(clock_variables)}
+            value = dict(state)
+            value[0] = 0
+            value.update(frame_inputs[frame])
+            case = condition
+
+            def lookup(literal):
+                return value[literal >> 1 << 1] ^ (literal & 1)
+
+            for literal in input_literals:
+                if literal >> 1 in fixed:
+                    value[literal] = fixed[literal >> 1]
+            for out, left, right in gates:
+                value[out] = conjunction(lookup(left), lookup(right))
+                if out >> 1 in fixed:
+                    case = conjunction(case, equal(value[out], fixed[out >> 1]))
+                    value[out] = fixed[out >> 1]
+            for literal in constraints:
+                case = conjunction(case, lookup(literal) ^ 1)
+            if case == 0:
+                continue
+            bad = lookup(bad_literals[goal])
+            if not free_start:
+                targets.append(conjunction(case, bad))
+            elif frame == depth:
+                targets.append(conjunction(conjunction(case, clean), bad))
+            if frame < depth - (0 if free_start else 1):
+                explore(frame + 1, {fields[0]: lookup(fields[1]) for fields in latch_rows}, case,
+                        conjunction(clean, bad ^ 1))
+
+    explore(0, start, 1, 1)
+    target = disjunction(targets)
+
+    # Binary AIGER numbers the inputs first and every gate above its fanins
+    used = {0: 0}
+    for index, literal in enumerate(inputs):
+        used[literal] = 2 * (index + 1)
+    for index, (out, _, _) in enumerate(ands):
+        used[out] = 2 * (len(inputs) + index + 1)
+
+    def renumber(literal):
+        return used[literal >> 1 << 1] | (literal & 1)
+
+    data = bytearray(f"aig {len(inputs) + len(ands)} {len(inputs)} 0 1 {len(ands)}\n{renumber(target)}\n".encode())
+    for out, left, right in ands:
+        out, left, right = renumber(out), renumber(left), renumber(right)
+        for delta in (out - left, left - right):
+            while delta >= 0x80:
+                data.append(delta & 0x7F | 0x80)
+                delta >>= 7
+            data.append(delta)
+    pathlib.Path(path).write_bytes(bytes(data))
+    return len(targets)
+
+
+def register_free(source, index):
+    _, latch_rows, bad_literals, gates = read_aag(source)
+    latches = {fields[0] >> 1 for fields in latch_rows}
+    fanins = {out >> 1: (left >> 1, right >> 1) for out, left, right in gates}
+    stack, seen = [bad_literals[index] >> 1], set()
+    while stack:
+        variable = stack.pop()
+        if variable in seen:
+            continue
+        seen.add(variable)
+        if variable in latches:
+            return False
+        stack.extend(fanins.get(variable, ()))
+    return True
+
+
+# YICES INDUCTION
+# Gated clocks are signals sampled at every step
+def prove_sby(folder, depth):
+    (folder / "induct.sby").write_text(f"""[options]
+mode prove
+multiclock on
+depth {depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_rtlil model.il
+prep -top harness
+
+[files]
+{folder}/model.il
+""")
+    result = subprocess.run(["sby", "-f", "induct.sby"], cwd=folder, capture_output=True, text=True)
+    (folder / "sby.log").write_text(result.stdout + result.stderr)
+    status = re.findall(r"DONE \((\w+)", result.stdout)
+    if result.returncode != 0 and status and status[-1] == "PASS":
+        return f"PASS with exit code {result.returncode}"
+    return status[-1] if status else "none"
+
+
 # INDUCTION MITER
 # The reference copy has every module and the package renamed, so both versions load into one design.
 # The invariants are asserted next to the paired outputs, so they strengthen the induction and are
@@ -338,10 +529,18 @@ write_rtlil {folder}/{stage}.il
                        check=True, stdout=subprocess.DEVNULL)
 
     # ASSUMPTIONS
-    # Each assumption must hold for every value of the signals it reads, registers included. It is
-    # proved on the uncut model with BDDs, which settle multiplier identities that stall SAT.
-    lemmas = 0
-    if re.search(r"\bassume\b", re.sub(r"//.*", "", pathlib.Path(args.invariants).read_text())):
+    # Each assumption must hold in every reachable state of the uncut miter. They are proved in the order
+    # written, each with the ones before it as constraints. One whose cone holds no register is proved for
+    # every value with BDDs, which settle multiplier identities that stall SAT. One named in split= is
+    # proved by k-induction over the clock cases in ABC, any other by k-induction in yices.
+    source = re.sub(r"//.*", "", pathlib.Path(args.invariants).read_text())
+    labels = re.findall(r"(\w+)\s*:\s*assume\b", source)
+    if len(labels) != len(re.findall(r"\bassume\b", source)):
+        fail(f"{checker}: every assumption needs a label")
+    for name in args.split:
+        if name not in labels:
+            fail(f"split {name} is not an assumption of {checker}")
+    if labels:
         (folder / "lemma_aig.ys").write_text(f"""read_rtlil {folder}/lemma.il
 chformal -assert -remove
 chformal -assume -assume2assert
@@ -354,40 +553,73 @@ setundef -zero -undriven
 dffunmap
 aigmap
 write_aiger -zinit {folder}/lemma.aig
+write_aiger -ascii -zinit -vmap {folder}/lemma.map -ywmap {folder}/lemma.ywmap {folder}/lemma.aag
 """)
         subprocess.run(["yosys", "-q", "-l", str(folder / "lemma_aig.log"), "-s", str(folder / "lemma_aig.ys")],
                        check=True, stdout=subprocess.DEVNULL)
-        lemmas = int((folder / "lemma.aig").read_bytes().split(b"\n", 1)[0].split()[6])
-        result = subprocess.run(["yosys-abc", "-c", f"read {folder}/lemma.aig; comb; cone -O 0 -R {lemmas}; "
-                                 "orpos; collapse; strash; iprove"], cwd=folder, capture_output=True, text=True)
-        (folder / "lemma_abc.log").write_text(result.stdout + result.stderr)
-        if "UNSATISFIABLE" not in result.stdout:
-            print(f"{lemmas} assumptions, not proved ({(result.stdout.strip().splitlines() or ['no answer'])[-1]})")
+        order = [entry[-1].lstrip("\\") for entry in json.loads((folder / "lemma.ywmap").read_text())["asserts"]]
+        if sorted(order) != sorted(labels):
+            fail(f"{checker}: the AIG holds the assumptions {' '.join(order)}")
+
+        # The sampled clocks of clk2fflogic have the clock itself as next state
+        latch_rows = read_aag(folder / "lemma.aag")[1]
+        clocks = []
+        for line in (folder / "lemma.map").read_text().splitlines():
+            fields = line.split(maxsplit=3)
+            if len(fields) == 4 and fields[0] in ("latch", "invlatch") and "sample_control_edge" in fields[3]:
+                clocks.append(latch_rows[int(fields[1])][1])
+
+    proved = []
+    for label in labels:
+        index = order.index(label)
+        log = folder / f"lemma_{label}.log"
+        if register_free(folder / "lemma.aag", index):
+            engine = "BDDs"
+            result = subprocess.run(["yosys-abc", "-c", f"read {folder}/lemma.aig; comb; cone -O {index} -R 1; "
+                                     "collapse; strash; iprove"], cwd=folder, capture_output=True, text=True)
+            log.write_text(result.stdout + result.stderr)
+            answer = "UNSATISFIABLE" in result.stdout
+        elif label in args.split:
+            engine = "clock cases"
+            constraints = [order.index(name) for name in proved]
+            answer = True
+            report = []
+            for stage, free_start in (("base", False), ("step", True)):
+                network = folder / f"lemma_{label}_{stage}.aig"
+                cases = clock_split(folder / "lemma.aag", clocks, args.depth, index, constraints, network, free_start)
+                result = subprocess.run(["yosys-abc", "-c", f"read {network}; strash; iprove"],
+                                        cwd=folder, capture_output=True, text=True)
+                report.append(f"{stage}, {cases} cases\n{result.stdout}{result.stderr}")
+                answer = answer and "UNSATISFIABLE" in result.stdout
+            log.write_text("\n".join(report))
+        else:
+            engine = "yices"
+            lemma_folder = folder / f"lemma_{label}"
+            lemma_folder.mkdir(exist_ok=True)
+            later = " ".join(f"harness/u_invariants.{name}" for name in labels[labels.index(label) + 1:])
+            (lemma_folder / "model.ys").write_text(f"""read_rtlil {folder}/lemma.il
+chformal -assert -remove
+{'delete ' + later if later else ''}
+chformal -assume -assume2assert harness/u_invariants.{label}
+opt_clean
+write_rtlil {lemma_folder}/model.il
+""")
+            subprocess.run(["yosys", "-q", "-l", str(lemma_folder / "model.log"), "-s", str(lemma_folder / "model.ys")],
+                           check=True, stdout=subprocess.DEVNULL)
+            answer = prove_sby(lemma_folder, args.depth) == "PASS"
+            log.write_text((lemma_folder / "sby.log").read_text())
+        print(f"assumption {label}: {'proved' if answer else 'not proved'} with {engine}")
+        if not answer:
+            print(f"{len(proved)} assumptions proved, {label} not proved with {engine}")
             sys.exit(1)
+        proved.append(label)
 
     # K-INDUCTION
-    (folder / "induct.sby").write_text(f"""[options]
-mode prove
-multiclock on
-depth {args.depth}
-
-[engines]
-smtbmc yices
-
-[script]
-read_rtlil model.il
-prep -top harness
-
-[files]
-{folder}/model.il
-""")
-    result = subprocess.run(["sby", "-f", "induct.sby"], cwd=folder, capture_output=True, text=True)
-    (folder / "sby.log").write_text(result.stdout + result.stderr)
-    status = re.findall(r"DONE \((\w+)", result.stdout)
-    failing = sorted(set(re.findall(r"Assert failed in \S+: (\S+)", result.stdout)))
+    status = prove_sby(folder, args.depth)
+    failing = sorted(set(re.findall(r"Assert failed in \S+: (\S+)", (folder / "sby.log").read_text())))
     print(f"{len(outputs)} outputs, {sum(len(names) for names in watched.values())} signals in the invariants, "
-          f"{lemmas} assumptions proved, status {status[-1] if status else 'none'}{', failing ' + ' '.join(failing) if failing else ''}")
-    sys.exit(0 if result.returncode == 0 and status and status[-1] == "PASS" else 1)
+          f"{len(proved)} assumptions proved, status {status}{', failing ' + ' '.join(failing) if failing else ''}")
+    sys.exit(0 if status == "PASS" else 1)
 
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
@@ -426,6 +658,7 @@ command.add_argument("--invariants", required=True)
 command.add_argument("--checker", required=True)
 command.add_argument("--depth", type=int, default=2)
 command.add_argument("--cut", nargs="*", default=[])
+command.add_argument("--split", nargs="*", default=[])
 command.add_argument("--old", nargs="+", required=True)
 command.add_argument("--new", nargs="+", required=True)
 command.set_defaults(run=induct)

@@ -164,7 +164,7 @@ prove_induct() {
     new_files+=("$rtl/$unit.sv")
   done
   timeout "$seconds" python3 "$helper" induct "$top" "$work" --kit "$kit_gate" --invariants "$invariants" \
-    --checker "$(basename "${invariants%.sv}")" --depth "$depth" --cut ${cuts//,/ } \
+    --checker "$(basename "${invariants%.sv}")" --depth "$depth" --cut ${cuts//,/ } --split ${splits//,/ } \
     --old "${old_files[@]}" --new "${new_files[@]}" > "$work/induct.log" 2>&1 || status=$?
   if [ $status -eq 0 ]; then
     report_pass "$name" "induct" "$(elapsed)"
@@ -208,6 +208,7 @@ while read -r file case method seconds options; do
   macros=no
   invariants=""
   cuts=""
+  splits=""
   depth=2
   for option in $options; do
     case "$option" in
@@ -219,6 +220,7 @@ while read -r file case method seconds options; do
       macros) macros=yes ;;
       invariants=*) invariants=$(dirname "$table")/${option#invariants=} ;;
       cut=*) cuts=${option#cut=} ;;
+      split=*) splits=${option#split=} ;;
       depth=*) depth=${option#depth=} ;;
       *) report_fail "$name" "unknown option '$option' in the table"; continue 2 ;;
     esac

@@ -9,6 +9,7 @@ faults=(
   "cr_rotator|    y_i <= saturate(i_rounded);|    y_i <= saturate(i_rounded) ^ SYM_W'(1);"
   "cr_loop|      frequency <= '0;|      frequency <= PHASE_W'(1);"
   "est_accum|    seed_bin <= best_bin;|    seed_bin <= best_bin ^ 9'd1;"
+  "cr_lock|  assign margin = {coherence_sum, 8'b0} - MARGIN_W'(lock_threshold * power_sum);|  assign margin = {coherence_sum, 8'b1} - MARGIN_W'(lock_threshold * power_sum);"
 )
 
 failed=0
