@@ -59,13 +59,14 @@ Own checks
    PASS  breakdown (32 s)
    25 passed, 1 failed
 
-The one failure is the open item of ``tb/pending``: at commit 8f8e3a2 the
-release proofs of ``cr_lock`` and ``est_accum`` still used ``dsec`` and
-ended undecided. With the table of commit d4075f8, ``make equiv-release`` on
-the same RTL proved 19 cases in 14 minutes and failed on ``cr_lock`` alone
-(``induction did not finish within 600 s``), with ``est_accum`` proved in
-180 s, and ``make equiv-release-selftest`` saw all three broken copies
-rejected by name. The RC correlation (+0.03%, worst −5.84%) and the gap
+The one failure was an open item at that commit: the release proofs of
+``cr_lock`` and ``est_accum`` still used ``dsec`` and ended undecided. With
+the table of commit d4075f8, ``make equiv-release`` on the same RTL proved 19
+cases in 14 minutes, ``est_accum`` in 180 s by induction, and gave no answer
+on ``cr_lock`` within 600 s. With the assumptions and cuts of the commit
+after this record's, all 20 cases are proved in 4.2 minutes (``cr_lock`` in
+58 s, ``est_accum`` in 141 s), and ``make equiv-release-selftest`` sees the
+four broken copies rejected by name, ``cr_lock``'s in about 60 s. The RC correlation (+0.03%, worst −5.84%) and the gap
 check (one detour, none on the worst paths) gave the figures of run r21.
 
 The idle-power step gave the figures of run r21 again: 36.610 mW of

@@ -28,9 +28,10 @@ f5fd1ed (run r21); later commits change no RTL or layout script. Sign-off
 gives `SIGNOFF OPEN siaya_cr: 28 passed; open: goals`: every check of the
 sign-off command passes but two of the release's own goals, area and cell
 count, which stand in `tb/pending` with their figures and causes after three
-attempts each, so release 1.3 is not signed off. Of the project's own checks
-only the release proof of `cr_lock` fails, as it gives no answer. The RC
-correlation, which release 1.2 missed on one path, passes. `make signoff`
+attempts each, so release 1.3 is not signed off. Every one of the project's
+own checks passes: the RC correlation, which release 1.2 missed on one path,
+and the release proofs of `cr_lock` and `est_accum` against 1.1, which now
+finish by induction (tb/README.rst, Release equivalence). `make signoff`
 from a clean checkout rebuilt the same DEF byte for byte and gave the same
 verdict and figures, and with the release bars sign-off fails on the two
 goals alone (run r22). Release 1.2 stays buildable from commit 8e0fa16, and
@@ -78,6 +79,9 @@ Closed at 1.3:
 - the clock root cells placed on legal sites and fixed before legalization,
   which had once stopped the tree stage;
 - the review of the floorplan change (doc/design_review.rst, R38 to R51);
+- the release proofs of `cr_lock` and `est_accum` against 1.1, by
+  k-induction with the registers of the two versions related in writing:
+  all 20 cases of `make equiv-release` are proved in 4 minutes;
 - the kit's extra DRC rules and a trial fill with the density rules on the
   1.3 GDS (run r21).
 
@@ -94,10 +98,6 @@ Open at 1.3:
 - one net a layout still goes round at global route, because the gap east of
   `u_cap1` fills to 13 of its 15 tracks a gcell there; none of five layouts
   had it on a worst path, but nothing holds it off them.
-- the proof of `cr_lock` against 1.1 gives no answer within 600 s, by
-  induction with its registers related as by `dsec` before it; it rests on
-  the lockstep run and on random comparisons of the module. `est_accum` is now
-  proved by induction (tb/README.rst, Release equivalence).
 - five mutants that no test can catch, the same as at 1.1 (tb/README.rst,
   Known survivors).
 - sign-off's RTL equivalence rests on random cycles for 504 of its 10,152
