@@ -1060,7 +1060,8 @@ and a goal that the final layout misses stands in ``tb/pending`` with its
 figure and cause. Beside the checks of 1.1, release 1.2 has these:
 
 - Each changed module is proved equal to its 1.1 version at its ports, from
-  reset, where the proof finishes. The proofs and their limits are listed in
+  reset. Since release 1.3 every proof finishes, ``cr_lock`` and
+  ``est_accum`` by induction. The proofs and their limits are listed in
   tb/README.rst.
 - ``make lockstep`` builds the 1.1 RTL (commit 8525cf3) beside the current
   RTL, drives both with every run of the testbench and compares every output
