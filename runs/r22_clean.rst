@@ -96,4 +96,5 @@ CI
 A clone of commit 42f50c3 ran ``.ci/run`` with an empty HOME: 10 steps passed
 in 10.3 minutes. A clone of commit 9705e54, whose release proofs include
 ``est_accum`` (268 s of it), passed the same 10 steps in 15.6 minutes, while
-the power step of this run shared the machine.
+the power step of this run shared the machine. A clone of commit da4b2f4,
+which runs all 20 release proofs in CI (249 s), passed them in 13.8 minutes.
