@@ -374,8 +374,9 @@ the row.
        measured.
      - high
      - The committed flow was laid out from synthesis and measured: one
-       detour, not on the worst paths, and a worst path of −5.84%.
-     - run r21, ``make rc-correlation gap-crossings``
+       detour, not on the worst paths, and a worst path of −6.18% (run
+       r21c), and −5.84% with the review's fixes (run r21).
+     - runs r21c and r21, ``make rc-correlation gap-crossings``
    * - R39
      - With ``u_cap1`` moved west, the rows above the lower ``u_bank1``
        reached 10 µm into the column of the gap between them, where a trial
