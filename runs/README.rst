@@ -312,6 +312,16 @@ stage that measures them.
      - none
      - 0
      - 1,086,362 µm², 52%
+   * - r23
+     - ``make signoff`` from a clean checkout of the final commit (SIGNOFF
+       OPEN: the area and cell goals; all 26 own steps pass)
+     - da4b2f4
+     - +0.987
+     - 0
+     - +0.099 (fast)
+     - none
+     - 0
+     - 1,086,362 µm², 52%
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
@@ -334,7 +344,8 @@ checkout), ``r19_correlation.rst`` (the RC correlation of 1.2, and the
 layout and sign-off after it), ``r20_clean.rst`` (that layout from a clean
 checkout, and its release bars), ``r21_crossings.rst`` (the north row's
 gaps of release 1.3, its layout and sign-off) and ``r22_clean.rst`` (release
-1.3 from a clean checkout, and its release bars). The placement pictures are ``r01_place.png``
+1.3 from a clean checkout, its release bars, and r23, the final commit from a
+clean checkout). The placement pictures are ``r01_place.png``
 and ``r06_place.png``, and the routed block is ``r08_routed.png`` (release
 1.0), ``r11_routed.png`` (release 1.1), ``r17_routed.png`` and
 ``r19_routed.png`` (release 1.2 before and after run r19) and

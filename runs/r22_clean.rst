@@ -98,3 +98,15 @@ in 10.3 minutes. A clone of commit 9705e54, whose release proofs include
 ``est_accum`` (268 s of it), passed the same 10 steps in 15.6 minutes, while
 the power step of this run shared the machine. A clone of commit da4b2f4,
 which runs all 20 release proofs in CI (249 s), passed them in 13.8 minutes.
+
+r23: the final commit from a clean checkout
+-------------------------------------------
+
+A clone of commit da4b2f4, with every release proof finishing, ran ``make
+signoff`` in 97 minutes. The DEF is again byte for byte that of run r21, and
+sign-off gave ``SIGNOFF OPEN siaya_cr (not signed off): 29 passed; open:
+goals`` with the record's 19 items passed. All 26 own steps passed, among
+them ``equiv-release`` (263 s, 20 cases proved), ``equiv-release-selftest``
+(76 s), ``rc-correlation``, ``gap-crossings`` and its self-test, and
+``idle-power`` (3.13% of 36.610 mW).
+

@@ -34,7 +34,8 @@ and the release proofs of `cr_lock` and `est_accum` against 1.1, which now
 finish by induction (tb/README.rst, Release equivalence). `make signoff`
 from a clean checkout rebuilt the same DEF byte for byte and gave the same
 verdict and figures, and with the release bars sign-off fails on the two
-goals alone (run r22). Release 1.2 stays buildable from commit 8e0fa16, and
+goals alone (run r22). From a clean checkout of commit da4b2f4 all 26 own
+steps pass (run r23). Release 1.2 stays buildable from commit 8e0fa16, and
 releases 1.0 and 1.1 from commit 6afaa43 (`RELEASE=1 make signoff` there).
 
 | target | limit | 1.1 | 1.2 | 1.3 | run |
