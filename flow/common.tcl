@@ -109,6 +109,25 @@ set scan_enable_port scan_en
 set first_stage_pattern {*reset_sync*stage1*}
 set stitch_column_width 40.0
 
+# SPARE CELLS
+# Clusters on a grid, with a second grid in the tracking band and the estimator's control (doc/plan.rst,
+# Spare cells). Every logic cell has a spare of each type within spare_reach.
+set spare_prefix spare_
+set spare_reach 300.0                ;# um, Manhattan, centre to centre
+set spare_grid {6 5}                 ;# columns and lines over the core
+set spare_rows 3                     ;# rows of one cluster
+set spare_tie_fanout 8               ;# Liberty's fanout limit
+set spare_mix {
+  sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1 sg13g2_slgcp_1 1
+}
+set spare_dense_regions {
+  {150.0 790.0 1660.0 1180.0}
+  {760.0 330.0 1240.0 845.0}
+}
+set spare_axil_region {830.0 700.0 1250.0 1180.0}  ;# register block, whose clusters add AXI-Lite flops
+set spare_axil_flops 2
+
 # CLOCK TREE SETTINGS
 set root_gates {u_track_gate.u_cell u_est_gate.u_cell}
 set enable_module u_gate_ctrl

@@ -273,6 +273,9 @@ puts "pins: $placed placed as in $frozen_pin_list"
 # POWER GRID
 source $flow_dir/pdn.tcl
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # CHECKS
 set faults [check_supply_pins]
 incr faults [check_grid_nets -floorplanning]

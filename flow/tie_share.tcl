@@ -1,7 +1,7 @@
 # TIE CELL SHARING
 # Repair gives every tied pin a tie cell of its own (about 1,080 on this block, 790 of them on the SRAMs'
 # test pins and the rest on the reset pins of flops without a reset). Neighbouring pins share one again here, up to
-# the library's fanout limit, and the tie cells left without loads go. Pins are grouped in squares of
+# the library's fanout limit, and the tie cells left without loads go. The spare clusters keep their own tie cells. Pins are grouped in squares of
 # tie_share_reach so that no shared net grows long. Later repairs would split the shared nets again, so
 # they are marked dont_touch.
 set tie_share_reach 30.0
@@ -16,7 +16,7 @@ foreach master_name [list $tie_high_master $tie_low_master] {
   set loads_by_square [dict create]
   set tie_of_load [dict create]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+    if {[[$inst getMaster] getName] ne $master_name || [string match "${spare_prefix}*" [$inst getName]]} {
       continue
     }
     incr ties_before
@@ -60,7 +60,7 @@ foreach master_name [list $tie_high_master $tie_low_master] {
   }
 
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name || $inst in $kept} {
+    if {[[$inst getMaster] getName] ne $master_name || $inst in $kept || [string match "${spare_prefix}*" [$inst getName]]} {
       continue
     }
     set nets {}
