@@ -1142,3 +1142,173 @@ such a net rejected. The floorplan stage stops when ``u_bank1``, ``u_bank0``
 or ``u_twiddle`` leaves its 1.1 place, and ``make lef-pins`` holds the LEF to
 1.1's pins and straps as before.
 
+
+Release 1.4: spare cells and metal-only ECO
+-------------------------------------------
+
+Releases 1.0 to 1.3 hold no spare cells, so any change after tape-out needs
+new base layers. Release 1.4 keeps the 1.1 function, register map, ID, port
+behaviour and locked testbench, the 1.3 outline, macros, pins and TopMetal1
+straps, and adds spare cells to the floorplan together with a scripted
+metal-only ECO stage.
+
+Spare cells
+~~~~~~~~~~~
+
+Count and mix. The spares are grouped in clusters of 20 cells, and every
+cluster holds the same mix. The types follow the netlist's own cell use
+(release 1.3, run r21) and what the 1.1 change needed (run r11: 28 gates, one
+``clk`` and two ``axil_clk`` registers, 7 delay cells, 2 fanout buffers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - cell
+     - per cluster
+     - basis
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - every register of the design is this scan flop with reset (2,878 in
+       r21); the 1.1 change needed one ``clk`` register
+   * - ``sg13g2_sdfrbpq_1`` on ``axil_clk``
+     - 2, register block only
+     - the 1.1 change needed two ``axil_clk`` registers in the register block
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - the most used gates after the inverter (3,247 and 3,412)
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 4,213 XOR and XNOR gates (compares, toggles)
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - the AOI and OAI forms (2,943 a21oi, 4,175 o21ai, 3,684 a22oi)
+   * - ``sg13g2_inv_1``
+     - 2
+     - the most used cell (4,247)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - read multiplexers and enables, as in the 1.1 read path
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - fanout splits and long new nets (1.1 needed two)
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on new short paths (1.1 needed seven delay cells)
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - the design's clock gate, for a gated register added by an ECO
+   * - ``sg13g2_tielo``
+     - 4
+     - ties the 29 inputs of the cluster at the Liberty fanout limit of 8
+
+The cone re-mapping of the ECO stage uses the seven logic types (NAND2,
+NOR2, XNOR2, A21OI, O21AI, INV, MUX2), which express any function. The 1.1
+cone would need about two clusters. With 37 clusters the spares are about
+750 cells, 1.9% of the 39,924 placed cells of release 1.3.
+
+Reach. A spare used by an ECO adds up to two wires, from the logic to the
+spare and back. We hold each to 0.2 ns at the slow corner, so that the two
+cost no more than 5% of the 8.33 ns period. A drive-1 output (``nand2_1``,
+``inv_1``) rises at about 4.4 kΩ in the slow Liberty, and the mean wire of
+Metal2 to Metal5 in the flow's layer RC is 0.66 Ω/µm and 0.153 fF/µm, so a
+wire costs 0.67 ps/µm and its own RC adds 4.5 ps at 300 µm. The reach is
+therefore 300 µm, measured Manhattan from cell centre to cell centre, and
+every logic cell must have a spare of each type within it.
+
+Placement. The clusters stand on a grid of 6 columns by 5 lines over the
+core (294 by 235 µm), so no point is more than 265 µm from a cluster centre
+and the cluster's own width stays inside the reach. A second grid on the
+centres of the squares doubles the density in the tracking band (lanes, loop
+and lock, 150 to 1,660 µm by 790 to 1,180 µm) and in the estimator's control
+(760 to 1,240 µm by 330 to 845 µm), where changes are most likely. A centre
+under a macro, its halo or a gap-mouth blockage moves to the nearest rows
+beside it, or is left out where none are near. Clusters in the register
+block (830 to 1,250 µm by 700 to 1,180 µm) hold the two ``axil_clk`` flops as
+well. ``make spare-reach`` measures the distance from every logic cell to the
+nearest spare of each type (maximum and 95th percentile) on the final layout,
+and fails above the reach; its self-test must see two bad layouts rejected.
+
+Placed early. The spares are created in the floorplan stage, after the power
+grid and before global placement, as fixed instances on three rows of the
+cluster, so the placer, the tree builder and the router work around them and
+the fill closes the gaps beside them.
+
+Ties and pins. Gate and clock-gate inputs go to the cluster's own tie cells,
+at most 8 pins each, and outputs stay open. Gates, ties and tie nets are
+``dont_touch``, so repairs and the tie sharing of the place stage leave them
+alone. A spare flop is complete except for its data: its clock pin is on the
+clock port's net, so the tree builder puts it on the free branch of its
+clock, its reset pin is on the reset net that resets most of its domain's
+flops, ``SCE`` is on ``scan_en``, and the scan stitch takes it into the 8
+chains by location like any other flop, with ``D`` on a tie. An ECO then
+rewires ``D`` and ``Q`` alone. Joining the tree later would need a leaf with
+room, and the leaves are built to the fanout limit of 8. Joining a chain later
+needs a lockup latch, as the 1.1 change did. The spare flops are left without
+``dont_touch`` because the tree builder refuses such a sink. They cost clock
+power, which the power figures of release 1.4 include.
+
+Names. Every spare instance begins with ``spare_``: a cell is
+``spare_cNN_TYPE_K`` (``spare_c07_nand2_1_0``), an ``axil_clk`` flop
+``spare_cNN_axil_sdfrbpq_1_K``, and a tie net ``spare_cNN_tielo_K_net``. No
+other instance of the design begins so, and the sign-off exceptions and the
+hand-off list match this prefix only.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``make eco-metal ECO_PATCH=eco/NAME.patch`` changes the routed database of
+release 1.4 in its metal and via layers only:
+
+- The patch is applied to a copy of the sources, which is synthesized with the
+  release settings, and the changed cones are found against the routed
+  netlist, as for the 1.1 ECO.
+- The cone's gates are mapped again onto the seven spare logic types, and the
+  mapping is proved equal to the synthesized cone before it is used.
+- Each gate takes the nearest free spare of its type, and each register the
+  nearest free spare flop of its clock, within the reach of the cell's place
+  (the mean of what it connects to). No instance is added, removed, moved or
+  resized, and fill stays where it is.
+- A spare's inputs leave their tie, and its pins join the cone's nets. Pins of
+  routed cells that the patch moves to new nets leave the old ones. Gates left
+  driving nothing stay in place with their outputs open, and the record lists
+  them.
+- A new path short of the hold margin takes a spare delay cell, and a net
+  taken over the fanout limit a spare buffer.
+- The touched nets are routed again incrementally, and the stage writes the
+  database, netlist and GDS. An antenna violation stops it, since a diode
+  would be a new instance.
+
+The stage stops with a message and a non-zero status when the cone needs more
+spares of a type than lie free within reach, naming the type, the count
+needed and the count free. ``eco/`` holds a trial patch (a second sticky
+status bit from the tracking band to the register block) and a patch made to
+need more ``axil_clk`` flops than the register block's clusters hold. The
+trial is not a release: the RTL on main, the model and the locked testbench
+stay those of 1.1.
+
+The trial's layout is signed off with its own configuration in its own
+folder. Its ``[frozen]`` start is the 1.4 database, with base layers, pins and
+outline kept, ``equiv`` compares it with the patched synthesis and ``rtl``
+with the patched RTL, and timing, routing, antennas, DRC and LVS run as for
+the release. The locked testbench checks the 1.1 function, which the trial
+changes, so the function group is left out unless the trial's own
+expectations are written.
+
+Timing sessions
+~~~~~~~~~~~~~~~
+
+The SDC sets the port latencies from a register's clock arrival when it is
+read. The project's own timing sessions read the parasitics first, as
+sign-off does, so the latencies come from the extracted tree.
+
+Checks of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+The checks of 1.3 hold on the 1.4 layout, with 1.3's figures as bars where
+they are not limits: RC correlation (mean within 3%, every path within 10%),
+stage margins, skew and insertion delay, idle power within 15% of 1.3's,
+drop, DRC, LVS and antennas, the kit's extra rules and the trial fill, the 20
+release proofs, and the mutants. ``make spare-reach`` joins the own checks,
+and ``make handoff`` writes the spare list (instance, type, place) from the
+final database.
