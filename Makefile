@@ -161,7 +161,7 @@ HANDOFF_PHYSICAL = $(HANDOFF_DIR)/siaya_cr.lef $(HANDOFF_DIR)/siaya_cr.v $(HANDO
 HANDOFF_VIEWS = $(HANDOFF_DIR)/siaya_cr.gds $(HANDOFF_PHYSICAL) $(HANDOFF_SPEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/siaya_cr_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/siaya_cr_$(mode).sdc) \
-  $(HANDOFF_DIR)/logic_cells.txt $(HANDOFF_DIR)/clock_cells.txt
+  $(HANDOFF_DIR)/logic_cells.txt $(HANDOFF_DIR)/clock_cells.txt $(HANDOFF_DIR)/siaya_cr_spares.txt
 
 # Runs one session of flow/handoff.tcl into its log, in the layout tool or the tool given third, and shows
 # the log's end when it fails
@@ -197,6 +197,11 @@ $(HANDOFF_DIR)/siaya_cr_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) $(PNR_DIR)/fina
 $(HANDOFF_DIR)/siaya_cr.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Spare cells for a metal-only ECO at the chip: instance, cell, origin, orientation, cluster, clock
+$(HANDOFF_DIR)/siaya_cr_spares.txt: $(PNR_DIR)/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py $< --out $@
 
 $(HANDOFF_DIR)/%_cells.txt: $(TECH_DIR)/%_cells.txt
 	@mkdir -p $(@D)
@@ -303,6 +308,27 @@ gap-crossings:
 
 gap-crossings-selftest:
 	scripts/gap_crossings_selftest.sh $(GAP_DIR) $(BUILD)/rc_correlation $(ROUTED_DEF)
+
+# SPARE REACH
+# Every logic cell must have a spare of each kind within the plan's reach (doc/plan.rst, Spare cells). CI
+# measures the placed design with SPARE_DEF=$(PNR_DIR)/2_place.def.
+SPARE_DEF ?= $(PNR_DIR)/final.def
+SPARE_DIR = $(BUILD)/spare_reach
+SPARE_KINDS = sdfrbpq_1 axil_sdfrbpq_1 nand2_1 nor2_1 xnor2_1 a21oi_1 o21ai_1 inv_1 mux2_1 buf_2 buf_4 \
+  dlygate4sd3_1 slgcp_1 tielo
+
+.PHONY: spare-reach spare-reach-selftest spare-map
+spare-reach:
+	@mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_reach.py --def $(SPARE_DEF) $(addprefix --lef ,$(filter-out %tech.lef,$(GDS_LEFS))) \
+	  --reach 300 --types $(SPARE_KINDS) --out $(SPARE_DIR)/reach.tsv
+
+spare-reach-selftest:
+	scripts/spare_reach_selftest.sh $(SPARE_DEF) $(SPARE_DIR)/selftest
+
+spare-map:
+	@mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_map.py $(SPARE_DEF) $(SPARE_DIR)/spare_map.png $(addprefix --lef ,$(filter-out %tech.lef,$(GDS_LEFS)))
 
 # FULL SIGN-OFF
 # Every result from the checkout to GDS and the hand-off views, then the sign-off command and the own checks

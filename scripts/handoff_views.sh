@@ -10,6 +10,7 @@ marker() {
     *.sdc) echo 'create_clock' ;;
     *.v) echo 'module siaya_cr' ;;
     *_cells.txt) echo 'sg13g2_' ;;
+    *_spares.txt) echo 'spare_c' ;;
     *) echo '' ;;
   esac
 }
