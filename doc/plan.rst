@@ -1155,7 +1155,7 @@ metal-only ECO stage.
 Spare cells
 ~~~~~~~~~~~
 
-Count and mix. The spares are grouped in clusters of 20 cells, and every
+Count and mix. The spares are grouped in clusters of 21 cells, and every
 cluster holds the same mix. The types follow the netlist's own cell use
 (release 1.3, run r21) and what the 1.1 change needed (run r11: 28 gates, one
 ``clk`` and two ``axil_clk`` registers, 7 delay cells, 2 fanout buffers):
@@ -1174,9 +1174,13 @@ cluster holds the same mix. The types follow the netlist's own cell use
    * - ``sg13g2_sdfrbpq_1`` on ``axil_clk``
      - 2, register block only
      - the 1.1 change needed two ``axil_clk`` registers in the register block
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 2 each
-     - the most used gates after the inverter (3,247 and 3,412)
+   * - ``sg13g2_nand2_1``
+     - 4
+     - the most used gate of the 1.1 cone once mapped onto the spare types
+       (27 of 52)
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 3,412 in the netlist, 8 of the mapped 1.1 cone
    * - ``sg13g2_xnor2_1``
      - 1
      - 4,213 XOR and XNOR gates (compares, toggles)
@@ -1184,8 +1188,8 @@ cluster holds the same mix. The types follow the netlist's own cell use
      - 1 each
      - the AOI and OAI forms (2,943 a21oi, 4,175 o21ai, 3,684 a22oi)
    * - ``sg13g2_inv_1``
-     - 2
-     - the most used cell (4,247)
+     - 1
+     - the most used cell (4,247), 7 of the mapped 1.1 cone
    * - ``sg13g2_mux2_1``
      - 1
      - read multiplexers and enables, as in the 1.1 read path
@@ -1200,12 +1204,14 @@ cluster holds the same mix. The types follow the netlist's own cell use
      - the design's clock gate, for a gated register added by an ECO
    * - ``sg13g2_tielo``
      - 4
-     - ties the 29 inputs of the cluster at the Liberty fanout limit of 8
+     - ties the 32 inputs of the cluster at the Liberty fanout limit of 8
 
-The cone re-mapping of the ECO stage uses the seven logic types (NAND2,
-NOR2, XNOR2, A21OI, O21AI, INV, MUX2), which express any function. The 1.1
-cone would need about two clusters. With 37 clusters the spares are about
-750 cells, 1.9% of the 39,924 placed cells of release 1.3.
+The ECO stage maps a cone again onto the seven logic types (NAND2, NOR2,
+XNOR2, A21OI, O21AI, INV, MUX2), which express any function. The 28 gates of
+the 1.1 cone map onto 52, of which 27 are NAND2, so a change of that size
+draws on about seven clusters, about as many as lie within reach of the
+register block. The clusters add up to 750 cells, 1.9% of the 39,924 placed
+cells of release 1.3.
 
 Reach. A spare used by an ECO adds up to two wires, from the logic to the
 spare and back. We hold each to 0.2 ns at the slow corner, so that the two
@@ -1221,13 +1227,16 @@ core (294 by 235 µm), so no point is more than 265 µm from a cluster centre
 and the cluster's own width stays inside the reach. A second grid on the
 centres of the squares doubles the density in the tracking band (lanes, loop
 and lock, 150 to 1,660 µm by 790 to 1,180 µm) and in the estimator's control
-(760 to 1,240 µm by 330 to 845 µm), where changes are most likely. A centre
-under a macro, its halo or a gap-mouth blockage moves to the nearest rows
-beside it, or is left out where none are near. Clusters in the register
-block (830 to 1,250 µm by 700 to 1,180 µm) hold the two ``axil_clk`` flops as
-well. ``make spare-reach`` measures the distance from every logic cell to the
+(760 to 1,240 µm by 330 to 845 µm), where changes are most likely. A
+centre under a macro, its halo or a gap-mouth blockage moves to the nearest
+rows beside it. It is left out where none are near or where it would come
+within half a grid step of another centre, which leaves 35 clusters.
+Clusters in the register block (830 to 1,250 µm by 700 to 1,180 µm) hold the
+two ``axil_clk`` flops as well. ``make spare-reach`` measures the distance from every logic cell to the
 nearest spare of each type (maximum and 95th percentile) on the final layout,
-and fails above the reach; its self-test must see two bad layouts rejected.
+and fails above the reach. Its self-test must see eleven bad inputs
+rejected, among them a layout without one kind and one without the clusters
+west of a cut.
 
 Placed early. The spares are created in the floorplan stage, after the power
 grid and before global placement, as fixed instances on three rows of the

@@ -118,8 +118,8 @@ set spare_grid {6 5}                 ;# columns and lines over the core
 set spare_rows 3                     ;# rows of one cluster
 set spare_tie_fanout 8               ;# Liberty's fanout limit
 set spare_mix {
-  sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
-  sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1 sg13g2_slgcp_1 1
+  sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 2 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_inv_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1 sg13g2_slgcp_1 1
 }
 set spare_dense_regions {
   {150.0 790.0 1660.0 1180.0}

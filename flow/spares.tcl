@@ -58,7 +58,8 @@ for {set i 1} {$i < $columns} {incr i} {
   }
 }
 
-# A centre under a macro moves to the nearest point of the rows beside it
+# A centre under a macro moves to the nearest point of the rows beside it, and is dropped where that point
+# lies within half a grid step of another centre
 proc free_point {x y} {
   global keepouts core_x0 core_y0 core_x1 core_y1
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -136,6 +137,19 @@ foreach centre $centres {
     continue
   }
   lassign $point cx cy
+  if {$point ne $centre} {
+    set crowded 0
+    foreach other $centres {
+      if {$other ne $centre && abs([lindex $other 0] - $cx) + abs([lindex $other 1] - $cy) < min($step_x, $step_y) / 2.0 && \
+          [llength [lmap box $keepouts {expr {[in_box {*}$other $box] ? 1 : [continue]}}]] == 0} {
+        set crowded 1
+      }
+    }
+    if {$crowded} {
+      puts [format "spare centre at %.1f %.1f moves to %.1f %.1f beside another centre, left out" {*}$centre $cx $cy]
+      continue
+    }
+  }
   set tag [format "%sc%02d" $spare_prefix $cluster]
 
   # Cells of the cluster
