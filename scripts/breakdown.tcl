@@ -24,11 +24,13 @@ foreach name {BREAKDOWN_DEF BREAKDOWN_SPEF_TYP BREAKDOWN_SPEF_SLOW BREAKDOWN_SAI
 read_corner_views {typ slow}
 read_physical_views
 read_def $::env(BREAKDOWN_DEF)
+
+# Parasitics before the SDC, whose port latencies are measured as it is read
+read_spef -corner typ $::env(BREAKDOWN_SPEF_TYP)
+read_spef -corner slow $::env(BREAKDOWN_SPEF_SLOW)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef -corner typ $::env(BREAKDOWN_SPEF_TYP)
-read_spef -corner slow $::env(BREAKDOWN_SPEF_SLOW)
 
 # ACTIVITY
 with_output_to_variable read_text [list read_saif -scope $::env(BREAKDOWN_SCOPE) $::env(BREAKDOWN_SAIF)]

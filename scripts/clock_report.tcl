@@ -23,14 +23,13 @@ require_file $layout
 set corners {slow typ fast}
 read_corner_views $corners
 read_db $layout
-set ::clock_tree_built 1
-read_constraints
 read_technology_setup
 set_corner_rc $corners
 
 # PARASITICS
-# A routed layout is extracted (the rules' nominal corner for all three);
-# before routing the wires are estimated from the placement.
+# A routed layout is extracted (the rules' nominal corner for all three) and
+# the SDC is read after it, because the SDC measures its port latencies as it
+# is read. Before routing, the wires are estimated from the placement.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -38,9 +37,12 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+set ::clock_tree_built 1
 if {$routed} {
   extract_parasitics -ext_model_file $extraction_rules -for_timing
+  read_constraints
 } else {
+  read_constraints
   estimate_parasitics -placement
 }
 

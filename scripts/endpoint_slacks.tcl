@@ -15,13 +15,15 @@ if {$stage ni {place cts grt final}} {
 
 # DESIGN
 load_layout $::env(LAYOUT)
-read_signoff_constraints [expr {$stage ne "place"}]
 
 # PARASITICS
-# Placement and the tree use placement estimates, global route its guides, and the final layout extraction
+# Placement and the tree use placement estimates, global route its guides, and the final layout extraction.
+# The stages read their SDC ahead of the estimates, and are timed here the same way.
 if {$stage eq "final"} {
   read_extracted_parasitics [file rootname $::env(SLACKS)].spef
+  read_signoff_constraints 1
 } else {
+  read_signoff_constraints [expr {$stage ne "place"}]
   source $tech_layer_rc
   if {$stage eq "grt"} {
     if {![grt::have_routes]} {

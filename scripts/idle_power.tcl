@@ -29,6 +29,18 @@ read_corner_views typ
 read_physical_views
 read_def $::env(POWER_LAYOUT)
 
+# PARASITICS AND CONSTRAINTS
+# A SPEF goes in before the SDC, whose port latencies are measured as it is read. Placement estimates stay
+# after the SDC, since they leave out the nets of a clock that is still ideal, as before a tree is built.
+set estimate [expr {$spef eq ""}]
+if {!$estimate} {
+  if {![file readable $spef]} {
+    power_fail "cannot read $spef"
+  }
+  read_spef $spef
+  set basis "parasitics from $spef"
+}
+
 # A built tree (the tree builder names its buffers clkbuf_*) is timed propagated, for real slews at clock pins
 set tree_buffers [llength [get_cells -quiet clkbuf*]]
 set ::clock_tree_built [expr {$tree_buffers > 0}]
@@ -37,19 +49,10 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# PARASITICS
-if {$spef ne ""} {
-  if {![file readable $spef]} {
-    power_fail "cannot read $spef"
-  }
-  read_spef $spef
-  set basis "parasitics from $spef"
-  set estimate 0
-} else {
+if {$estimate} {
   set_corner_rc typ
   estimate_parasitics -placement
   set basis "parasitics estimated from placement"
-  set estimate 1
 }
 
 # WINDOWS

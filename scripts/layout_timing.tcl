@@ -27,7 +27,9 @@ proc load_layout {path} {
   }
 }
 
-# Functional mode as sign-off reads it: scan shift off, clocks propagated once a tree is built
+# Functional mode as sign-off reads it: scan shift off, clocks propagated once a tree is built.
+# The SDC takes its port latencies from a register's clock arrival while it is read, so extracted
+# parasitics go in first, as sign-off reads them.
 proc read_signoff_constraints {tree_built} {
   global sdc_file
   set ::clock_tree_built $tree_built

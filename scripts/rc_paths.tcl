@@ -49,10 +49,10 @@ proc path_record {data} {
 
 # DESIGN
 load_layout $::env(LAYOUT)
-read_signoff_constraints 1
 
 if {$mode eq "estimate"} {
   # GLOBAL-ROUTE ESTIMATE
+  read_signoff_constraints 1
   source $tech_layer_rc
   if {![grt::have_routes]} {
     check_fail "$::env(LAYOUT) holds no global routes"
@@ -76,6 +76,7 @@ if {$mode eq "estimate"} {
 } else {
   # EXTRACTION
   read_extracted_parasitics $::env(SPEF)
+  read_signoff_constraints 1
 
   # The same path: same start, end and edges, and then the same pins; where the worst path between the
   # two ends runs elsewhere under extraction, every input pin on the way is named too
