@@ -127,6 +127,7 @@ set spare_dense_regions {
 }
 set spare_axil_region {830.0 700.0 1250.0 1180.0}  ;# register block, whose clusters add AXI-Lite flops
 set spare_axil_flops 2
+set spare_band_floor 700.0           ;# um, clusters above take the tracking gate's branch
 
 # CLOCK TREE SETTINGS
 set root_gates {u_track_gate.u_cell u_est_gate.u_cell}

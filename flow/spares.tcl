@@ -1,8 +1,8 @@
 # SPARE CELLS
 # Fixed clusters on a grid over the rows, placed before global placement. Gates and clock gates have their
-# inputs on tie cells of their own cluster and their outputs open. Spare flops sit on the free branch of
-# their clock, on the domain's reset and on scan enable, so that the scan stitch takes them into the chains
-# and an ECO only rewires D and Q.
+# inputs on tie cells of their own cluster and their outputs open. Spare flops sit on a clock branch, on the
+# domain's reset and on scan enable, so that the scan stitch takes them into the chains and an ECO mostly
+# rewires D and Q.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set unit [expr {double([$block getDefUnits])}]
@@ -58,27 +58,29 @@ for {set i 1} {$i < $columns} {incr i} {
   }
 }
 
-# A centre under a macro moves to the nearest point of the rows beside it, and is dropped where that point
-# lies within half a grid step of another centre
+# A centre under a macro moves to the nearest free point, searched in rings of 10 um, and is dropped where
+# that point lies within half a grid step of another centre
 proc free_point {x y} {
   global keepouts core_x0 core_y0 core_x1 core_y1
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set moved 0
-    foreach box $keepouts {
-      if {![in_box $x $y $box]} {
+  for {set radius 0.0} {$radius <= 150.0} {set radius [expr {$radius + 10.0}]} {
+    foreach {dx dy} {0 0 0 -1 0 1 -1 0 1 0 -1 -1 1 -1 -1 1 1 1} {
+      set px [expr {$x + $dx * $radius}]
+      set py [expr {$y + $dy * $radius}]
+      if {$px < $core_x0 + 8.0 || $px > $core_x1 - 8.0 || $py < $core_y0 + 8.0 || $py > $core_y1 - 8.0} {
         continue
       }
-      lassign $box x0 y0 x1 y1
-      set options {}
-      if {$x0 - 8.0 > $core_x0} { lappend options [list [expr {$x - $x0 + 8.0}] [expr {$x0 - 8.0}] $y] }
-      if {$x1 + 8.0 < $core_x1} { lappend options [list [expr {$x1 + 8.0 - $x}] [expr {$x1 + 8.0}] $y] }
-      if {$y0 - 8.0 > $core_y0} { lappend options [list [expr {$y - $y0 + 8.0}] $x [expr {$y0 - 8.0}]] }
-      if {$y1 + 8.0 < $core_y1} { lappend options [list [expr {$y1 + 8.0 - $y}] $x [expr {$y1 + 8.0}]] }
-      lassign [lindex [lsort -real -index 0 $options] 0] distance x y
-      set moved 1
-    }
-    if {!$moved} {
-      return [list $x $y]
+      # The cluster's three rows reach about 25 um either side and 6 um up and down
+      set clear 1
+      foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 - 25.0 && $px < $x1 + 25.0 && $py > $y0 - 6.0 && $py < $y1 + 6.0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $px $py]
+      }
     }
   }
   return {}
@@ -102,7 +104,17 @@ foreach inst [$block getInsts] {
   }
   set domain [clock_source [[$inst findITerm CLK] getNet]]
   set reset [[$inst findITerm RESET_B] getNet]
-  if {$domain ne "" && $reset ne "NULL"} {
+  if {$domain eq "" || $reset eq "NULL"} {
+    continue
+  }
+  # The flops without a reset hold RESET_B on a tie, which is no reset
+  set tied 0
+  foreach iterm [$reset getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [[[$iterm getInst] getMaster] getName] in [list $tie_high_master $tie_low_master]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
     dict incr reset_count [list $domain [$reset getName]]
   }
 }
@@ -121,6 +133,20 @@ foreach domain $scan_domains {
   }
   dict set spare_reset $domain [$block findNet $best]
   puts "spare flops of $domain: reset $best, which resets $most flops"
+}
+
+# Spare clk flops hang on the branch of a root gate, the tracking gate's in the band and the estimator's
+# elsewhere, so they draw no clock power while the block idles. AXI-Lite spares take the free clock.
+set spare_clock [dict create axil_clk [[$block findBTerm axil_clk] getNet]]
+foreach name $root_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL" || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+    flow_fail "root gate $name has no gated clock net"
+  }
+  dict set spare_clock $name [[$gate findITerm GCLK] getNet]
+}
+proc spare_branch {y} {
+  return [expr {$y >= $::spare_band_floor ? [lindex $::root_gates 0] : [lindex $::root_gates 1]}]
 }
 
 # CLUSTERS
@@ -248,7 +274,7 @@ foreach centre $centres {
       set pin [$mterm getName]
       if {$master_name eq $spare_flop_master && $pin ne "D"} {
         switch $pin {
-          CLK { $iterm connect [[$block findBTerm $role] getNet] }
+          CLK { $iterm connect [dict get $spare_clock [expr {$role eq "clk" ? [spare_branch $cy] : $role}]] }
           RESET_B { $iterm connect [dict get $spare_reset $role] }
           SCE { $iterm connect $scan_enable_net }
         }
