@@ -13,7 +13,10 @@ review of the recovery plan of release 1.2 (plan.rst, Release 1.2), made in
 the same way before its RTL changes landed. Rows R38 to R51 come from a review
 of the floorplan change of release 1.3 (plan.rst, North row gaps), made by a
 reviewer who had no part in it, after the trial layouts on the 1.2 netlist and
-before the layout of the release. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
+before the layout of the release. Rows R52 to R68 come from a review of the
+spare cells and the metal-only ECO stage of release 1.4 (plan.rst, Release
+1.4), made by a reviewer who had no part in them, on the trial layouts of the
+1.3 netlist and before the layout of the release. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
 (``tb/siaya_cr_tb.sv``, selected by ``+test=NAME``) or the flow step that covers
 the row.
 
@@ -470,6 +473,122 @@ the row.
      - low
      - None needed: the macros are at least 20 µm apart.
      - sign-off DRC, the kit's extra rules and the trial fill (run r21)
+   * - R52
+     - The reach took the rising edge of ``nand2_1`` and ``inv_1`` (4.4 kΩ).
+       The slower arcs of the slow Liberty are 6.78 kΩ (``nand2_1`` fall) to
+       10.59 kΩ (``o21ai_1`` rise), so a 300 µm wire costs 315 to 490 ps,
+       not 0.2 ns.
+     - high
+     - The plan derives the reach from the slowest arc of the weakest spare
+       type: 0.5 ns a wire, 6% of the period, which ``o21ai_1`` meets at
+       300 µm (0.49 ns). The ECO stage now stops on any setup or hold miss
+       after extraction (R57).
+     - plan, Spare cells; ``make spare-reach``; trial ECO timing (run r25)
+   * - R53
+     - The spare ``clk`` flops took the tie-high net of the flops without a
+       reset (1,886 loads) as their reset.
+     - high
+     - Nets driven by a tie cell are not counted; the spares take the
+       synchronized reset of 623 flops.
+     - floorplan log, run r24
+   * - R54
+     - The spare flops on the free ``clk`` branch doubled the sinks and wire of
+       that branch and raised idle power by about 88% (estimate), against the
+       bar of 15%.
+     - high
+     - Spare ``clk`` flops hang on the root gates' branches (the tracking
+       gate's in the band, the estimator gate's elsewhere), which close in
+       idle and open in shift. A register of the free branch moves to a free
+       leaf with room in the ECO.
+     - ``make idle-power`` (run r24)
+   * - R55
+     - ``make eco-metal`` gave the mapper no buffer type, which it needs, so
+       the stage failed on every patch; the self-test used its own list.
+     - high
+     - ``sg13g2_buf_2`` joins the stage's types, and the self-test takes them
+       from the make file.
+     - ``make eco-spare-map-selftest``; trial ECO (run r25)
+   * - R56
+     - The mapped 1.1 cone needs 27 NAND2, 7 INV and 7 delay cells; within
+       300 µm of the register block lay 24, 5 and 5.
+     - high
+     - An inverter may take a NAND2 or NOR2 with joined inputs, and a delay
+       cell a spare buffer. The centre left out in the register block is
+       placed again (R62), which brings 28 NAND2 within reach of the block's
+       centre. The plan states what a change of that size takes.
+     - spare count within reach of the register block (run r24)
+   * - R57
+     - The stage reported timing after the route but never stopped on a
+       miss, and padded hold on placement estimates only.
+     - medium
+     - Setup and hold at both corners on extracted wires must be met before
+       the stage writes anything.
+     - trial ECO (run r25)
+   * - R58
+     - A clock gate in the cone stopped the stage with a misleading message,
+       and the tied spare clock gate has no clock or scan enable.
+     - medium
+     - The stage refuses a clock gate in the cone by name. The spare clock
+       gate is left for a hand ECO; the plan says so.
+     - plan, Metal-only ECO
+   * - R59
+     - A constant in the cone was refused, since ties were not in the pool.
+     - medium
+     - A constant takes the net of the nearest spare tie with room.
+     - ``make eco-spare-map-selftest`` (constant case); stage code
+   * - R60
+     - A spare flop counted as free by the name of its ``D`` net, and the
+       scan stitch names its ``Q`` net after it, so a second ECO could take
+       a flop in use.
+     - medium
+     - A flop is free while its ``D`` net is driven by a spare tie cell.
+     - stage code; second ECO not run
+   * - R61
+     - The 1.3 bars of area, cells, wire and leakage fail by construction.
+     - medium
+     - The release record gives every figure with and without the spares.
+     - run r24 record
+   * - R62
+     - The centre (892, 717) in the register block was left out although
+       rows lie 30 µm east.
+     - medium
+     - A moved centre is searched in rings of 10 µm, clear of keepouts by the
+       cluster's width.
+     - floorplan log, run r24
+   * - R63
+     - The band gets 1.4 times the cluster density, not twice.
+     - low
+     - Plan text corrected.
+     - plan
+   * - R64
+     - The refusal counted every spare within reach, not the free ones.
+     - low
+     - The message gives both.
+     - refused patch (run r25)
+   * - R65
+     - Only the direct drivers of replaced nets are opened, so their fan-in
+       keeps toggling; diodes on opened nets are left with an open pin.
+     - low
+     - Listed in the plan. No spare antenna diodes: an antenna violation
+       stops the stage.
+     - plan, Metal-only ECO
+   * - R66
+     - The functional ECO of 1.1 counted open spare outputs as dead gates.
+     - low
+     - The shared ECO procedures skip spares. ``make eco`` was not run on a
+       1.4 layout.
+     - not run
+   * - R67
+     - The synthesized tie-high net of the flops without a reset (1,898
+       loads) is buffered by 373 cells in 1.3 (2,533 µm²).
+     - low
+     - None in this release: the area and cell goals are not worked again.
+     - ``tb/pending``
+   * - R68
+     - Nothing of the change had been signed off.
+     - medium
+     - Trial sign-off of the layouts before the release, then the release.
+     - runs r24b, r24, r25
 
 Two further cases of the second review did not hold. In the first, the
 estimator's root gate was thought to stop a run's clock once valid ended, so

@@ -1207,36 +1207,40 @@ cluster holds the same mix. The types follow the netlist's own cell use
      - ties the 32 inputs of the cluster at the Liberty fanout limit of 8
 
 The ECO stage maps a cone again onto the seven logic types (NAND2, NOR2,
-XNOR2, A21OI, O21AI, INV, MUX2), which express any function. The 28 gates of
-the 1.1 cone map onto 52, of which 27 are NAND2, so a change of that size
-draws on about seven clusters, about as many as lie within reach of the
-register block. The clusters add up to 750 cells, 1.9% of the 39,924 placed
-cells of release 1.3.
+XNOR2, A21OI, O21AI, INV, MUX2) and a buffer, which express any function. The
+28 gates of the 1.1 cone map onto 52, of which 27 are NAND2, 8 NOR2 and 7 INV,
+so a change of that size in the register block uses nearly every gate spare
+within reach of it (R56). The clusters add up to about 800 cells, 2% of the
+39,924 placed cells of release 1.3.
 
 Reach. A spare used by an ECO adds up to two wires, from the logic to the
-spare and back. We hold each to 0.2 ns at the slow corner, so that the two
-cost no more than 5% of the 8.33 ns period. A drive-1 output (``nand2_1``,
-``inv_1``) rises at about 4.4 kΩ in the slow Liberty, and the mean wire of
-Metal2 to Metal5 in the flow's layer RC is 0.66 Ω/µm and 0.153 fF/µm, so a
-wire costs 0.67 ps/µm and its own RC adds 4.5 ps at 300 µm. The reach is
-therefore 300 µm, measured Manhattan from cell centre to cell centre, and
-every logic cell must have a spare of each type within it.
+spare and back, and each is driven by a drive-1 output at worst. We hold each
+wire to 0.5 ns at the slow corner, so that the two cost no more than 12% of
+the 8.33 ns period, and take the slowest arc of the weakest spare type, the
+rise of ``o21ai_1`` at about 10.6 kΩ in the slow Liberty (``nand2_1`` falls at
+6.8 kΩ, ``inv_1`` rises at 4.4 kΩ). The mean wire of Metal2 to Metal5 in the
+flow's layer RC is 0.66 Ω/µm and 0.153 fF/µm, so that arc costs 1.62 ps/µm,
+and the wire's own RC adds 4.5 ps at 300 µm. The reach is therefore 300 µm
+(0.49 ns), measured Manhattan from cell centre to cell centre, and every logic
+cell must have a spare of each type within it. The ECO stage checks the paths
+it makes on extracted wires in any case.
 
-Placement. The clusters stand on a grid of 6 columns by 5 lines over the
-core (294 by 235 µm), so no point is more than 265 µm from a cluster centre
-and the cluster's own width stays inside the reach. A second grid on the
-centres of the squares doubles the density in the tracking band (lanes, loop
-and lock, 150 to 1,660 µm by 790 to 1,180 µm) and in the estimator's control
-(760 to 1,240 µm by 330 to 845 µm), where changes are most likely. A
+Placement. The clusters stand on a grid of 6 columns by 5 lines over the core
+(294 by 235 µm), so no point is more than 265 µm from a cluster centre and the
+cluster's own width stays inside the reach. A second grid on the centres of
+the squares raises the density by about 1.4 times in the tracking band (lanes,
+loop and lock, 150 to 1,660 µm by 790 to 1,180 µm) and in the estimator's
+control (760 to 1,240 µm by 330 to 845 µm), where changes are most likely. A
 centre under a macro, its halo or a gap-mouth blockage moves to the nearest
-rows beside it. It is left out where none are near or where it would come
-within half a grid step of another centre, which leaves 35 clusters.
-Clusters in the register block (830 to 1,250 µm by 700 to 1,180 µm) hold the
-two ``axil_clk`` flops as well. ``make spare-reach`` measures the distance from every logic cell to the
+free point, searched in rings of 10 µm and clear of the keepouts by the
+cluster's width. It is left out where it would come within half a grid step of
+another centre, which leaves 37 clusters. Clusters in the register block (830
+to 1,250 µm by 700 to 1,180 µm) hold the two ``axil_clk`` flops as well.
+``make spare-reach`` measures the distance from every logic cell to the
 nearest spare of each type (maximum and 95th percentile) on the final layout,
-and fails above the reach. Its self-test must see eleven bad inputs
-rejected, among them a layout without one kind and one without the clusters
-west of a cut.
+and fails above the reach. Its self-test must see eleven bad inputs rejected,
+among them a layout without one kind and one without the clusters west of a
+cut.
 
 Placed early. The spares are created in the floorplan stage, after the power
 grid and before global placement, as fixed instances on three rows of the
@@ -1246,16 +1250,21 @@ the fill closes the gaps beside them.
 Ties and pins. Gate and clock-gate inputs go to the cluster's own tie cells,
 at most 8 pins each, and outputs stay open. Gates, ties and tie nets are
 ``dont_touch``, so repairs and the tie sharing of the place stage leave them
-alone. A spare flop is complete except for its data: its clock pin is on the
-clock port's net, so the tree builder puts it on the free branch of its
-clock, its reset pin is on the reset net that resets most of its domain's
-flops, ``SCE`` is on ``scan_en``, and the scan stitch takes it into the 8
-chains by location like any other flop, with ``D`` on a tie. An ECO then
-rewires ``D`` and ``Q`` alone. Joining the tree later would need a leaf with
-room, and the leaves are built to the fanout limit of 8. Joining a chain later
-needs a lockup latch, as the 1.1 change did. The spare flops are left without
-``dont_touch`` because the tree builder refuses such a sink. They cost clock
-power, which the power figures of release 1.4 include.
+alone. A spare flop is complete except for its data. Its reset pin is on the
+synchronized reset that resets most of its domain's flops (nets driven by a
+tie cell do not count), ``SCE`` is on ``scan_en``, ``D`` is on a tie, and the
+scan stitch takes it into the 8 chains by location like any other flop, so
+an ECO needs no lockup latch, which the 1.1 change did. A ``clk`` spare's
+clock pin is on the branch of a root gate, the tracking gate's in the band
+(above 700 µm) and the estimator gate's elsewhere. Both gates close while
+the block idles and open in shift, so the spares draw no idle clock power
+and still shift. An ``axil_clk`` spare is on the free ``axil_clk`` branch,
+like the register block. A register of the 1.1 kind, on the free ``clk``
+branch, takes a spare flop in the ECO and moves its clock pin to a leaf of
+the free branch that is below the fanout limit of 8. The spare flops are left
+without ``dont_touch`` because the tree builder refuses such a sink. The
+spare clock gate is tied off and left for a change made by hand, since it
+would need a clock leaf and ``scan_en``.
 
 Names. Every spare instance begins with ``spare_``: a cell is
 ``spare_cNN_TYPE_K`` (``spare_c07_nand2_1_0``), an ``axil_clk`` flop
@@ -1274,42 +1283,46 @@ release 1.4 in its metal and via layers only:
   netlist, as for the 1.1 ECO.
 - The cone's gates are mapped again onto the seven spare logic types, and the
   mapping is proved equal to the synthesized cone before it is used.
-- Each gate takes the nearest free spare of its type, and each register the
-  nearest free spare flop of its clock, within the reach of the cell's place
-  (the mean of what it connects to). No instance is added, removed, moved or
-  resized, and fill stays where it is.
+- Each gate takes the nearest free spare of its type within reach of the
+  cell's place (the mean of what it connects to). An inverter may take a
+  NAND2 or NOR2 with its inputs joined, and a constant the net of a spare tie
+  with room. Each register takes the nearest free spare flop of its clock
+  branch, or one of its clock that moves to a leaf of that branch with room.
+  No instance is added, removed, moved or resized, and fill stays where it
+  is. A clock gate in the cone stops the stage.
 - A spare's inputs leave their tie, and its pins join the cone's nets. Pins of
   routed cells that the patch moves to new nets leave the old ones. Gates left
   driving nothing stay in place with their outputs open, and the record lists
-  them.
-- A new path short of the hold margin takes a spare delay cell, and a net
-  taken over the fanout limit a spare buffer.
-- The touched nets are routed again incrementally, and the stage writes the
+  them. Their own inputs stay connected, so their fan-in still switches.
+- A new path short of the hold margin takes a spare delay cell or, with none
+  near, a spare buffer, and a net taken over the fanout limit a spare buffer.
+- The touched nets are routed again incrementally. Setup and hold at both
+  corners on extracted wires must be met, and the stage then writes the
   database, netlist and GDS. An antenna violation stops it, since a diode
   would be a new instance.
 
 The stage stops with a message and a non-zero status when the cone needs more
 spares of a type than lie free within reach, naming the type, the count
-needed and the count free. ``eco/`` holds a trial patch (a second sticky
-status bit from the tracking band to the register block) and a patch made to
-need more ``axil_clk`` flops than the register block's clusters hold. The
-trial is not a release: the RTL on main, the model and the locked testbench
-stay those of 1.1.
+needed, and the spares within reach and free there. ``eco/`` holds a trial
+patch (a second sticky status bit from the tracking band to the register
+block) and a patch made to need more ``axil_clk`` flops than the register
+block's clusters hold. The trial is not a release: the RTL on main, the model
+and the locked testbench stay those of 1.1.
 
-The trial's layout is signed off with its own configuration in its own
-folder. Its ``[frozen]`` start is the 1.4 database, with base layers, pins and
-outline kept, ``equiv`` compares it with the patched synthesis and ``rtl``
-with the patched RTL, and timing, routing, antennas, DRC and LVS run as for
-the release. The locked testbench checks the 1.1 function, which the trial
-changes, so the function group is left out unless the trial's own
-expectations are written.
+The trial's layout is signed off with its own configuration in its own folder.
+Its ``[frozen]`` start is the 1.4 database, with base layers, pins and outline
+kept, ``equiv`` compares it with the patched synthesis and ``rtl`` with the
+patched RTL, and timing, routing, antennas, DRC and LVS run as for the
+release. The locked testbench checks the 1.1 function, which the trial
+changes, so the function group is left out unless the trial's own expectations
+are written.
 
 Timing sessions
 ~~~~~~~~~~~~~~~
 
 The SDC sets the port latencies from a register's clock arrival when it is
-read. The project's own timing sessions read the parasitics first, as
-sign-off does, so the latencies come from the extracted tree.
+read. The project's own timing sessions read the parasitics first, as sign-off
+does, so the latencies come from the extracted tree.
 
 Checks of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~
