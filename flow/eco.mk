@@ -66,7 +66,7 @@ ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO_PNR_DIR)))
 # One session on the routed database: new cells, rewiring, sweep, placement with every start cell locked,
 # hold on the new paths, scan, incremental route, fill. It writes the sign-off set into $(ECO_PNR_DIR).
 eco_layout_INPUTS = $(ECO_EDITS) $(RELEASE_PNR_DIR)/final.odb $(FLOW_SDC) $(TECH_FILES) flow/common.tcl flow/scan_trace.tcl \
-  flow/eco.tcl
+  flow/eco.tcl flow/eco_procs.tcl
 
 $(STAMPS)/eco_layout.sha: $(ECO_EDITS) $(RELEASE_PNR_DIR)/final.odb
 
@@ -97,6 +97,45 @@ $(ECO_PNR_DIR)/final.gds: $(STAMPS)/eco_gds.sha
 	echo "eco final.gds: $$(( $$(date +%s) - start )) s"
 
 endif
+
+# METAL-ONLY ECO
+# The patched copy, its synthesis and its cones go to a folder of their own. The cone's gates are mapped
+# onto the spare logic types, and flow/eco_metal.tcl wires them into free spares of the routed database
+# without adding, moving or resizing an instance. The stage stops when spares within reach run short.
+METAL_DIR = $(BUILD)/eco_metal
+METAL_PNR_DIR = $(METAL_DIR)/pnr
+METAL_EDITS = $(METAL_DIR)/edits_spare.tcl
+# The mapper needs a buffer among the types
+SPARE_LOGIC_TYPES = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1 \
+  sg13g2_mux2_1 sg13g2_buf_2
+
+.PHONY: eco-metal eco-metal-layout eco-spare-map-selftest
+# The mapping must refuse a wrong mapping and an incomplete type list, with the stage's own types; the cone
+# is release 1.1's, kept under tests/cases
+eco-spare-map-selftest:
+	SPARE_LOGIC_TYPES="$(SPARE_LOGIC_TYPES)" scripts/eco_spare_map_selftest.sh tests/cases/eco_cone/lock_lost_1_1.json \
+	  $(BUILD)/eco_spare_map_selftest
+
+eco-metal: eco-metal-layout
+	@start=$$(date +%s); \
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(METAL_PNR_DIR)/final.def $(METAL_PNR_DIR)/final.gds --top siaya_cr \
+	  --map $(PLATFORM_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)); \
+	echo "metal-only ECO final.gds: $$(( $$(date +%s) - start )) s"
+
+eco-metal-layout:
+	@test -n "$(ECO_PATCH)" || { echo "no ECO: give the patch as ECO_PATCH=eco/NAME.patch"; exit 1; }
+	$(MAKE) --no-print-directory ECO_DIR=$(METAL_DIR) $(METAL_DIR)/edits.tcl
+	$(PYTHON) scripts/eco_spare_map.py --edits $(METAL_DIR)/edits.json $(addprefix --lib ,$(ECO_CELL_LIB)) \
+	  --types "$(SPARE_LOGIC_TYPES)" --out $(METAL_DIR)/edits_spare.json --tcl $(METAL_EDITS) \
+	  --report $(METAL_DIR)/spare_map.txt
+	@mkdir -p $(METAL_PNR_DIR)
+	@rm -f $(METAL_PNR_DIR)/final.odb $(METAL_PNR_DIR)/final.def $(METAL_PNR_DIR)/final.v $(METAL_PNR_DIR)/final.gds
+	@start=$$(date +%s); status=0; \
+	$(PNR_ENV) PNR_DIR=$(METAL_PNR_DIR) ECO_START=$(RELEASE_PNR_DIR)/final.odb ECO_EDITS=$(METAL_EDITS) \
+	  $(PNR) flow/eco_metal.tcl > $(METAL_PNR_DIR)/7_eco.log 2>&1 || status=$$?; \
+	echo "7_eco: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(METAL_PNR_DIR)/7_eco.log; \
+	grep -E '^ECO REFUSED' $(METAL_PNR_DIR)/7_eco.log || true; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(METAL_PNR_DIR)/7_eco.log; exit 1; fi
 
 # CHECKS ON THE ECO'S DATABASE
 # A second make works in the ECO's folder. Its layout files are the ECO's own and are never remade there.

@@ -474,6 +474,8 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--types", required=True, help="logic types of the spare cells, separated by spaces")
     parser.add_argument("--tie", default="sg13g2_tielo", help="tie cell of the spares")
+    parser.add_argument("--weight", action="append", default=[], metavar="TYPE=FACTOR",
+                        help="scales a type's area for the mapper, so that scarce spares cost more")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report")
@@ -543,7 +545,22 @@ def main():
         write_module(lines, f"unit_{index}", units[unit], reads, leaves, names)
     (folder / "cone.v").write_text("\n".join(lines) + "\n")
     cone_libs = write_liberty(folder, "cone", texts, {gate["master"] for gate in network})
-    type_libs = write_liberty(folder, "types", texts, types)
+    weighted = dict(texts)
+    for item in arguments.weight:
+        name, _, factor = item.partition("=")
+        if name not in types:
+            fail(f"--weight names {name}, which is not in --types")
+        try:
+            factor = float(factor)
+        except ValueError:
+            fail(f"--weight {item} has no number")
+        path, header, block = texts[name]
+        block, count = re.subn(r'(\barea\s*:\s*)([\d.]+)', lambda match: f"{match.group(1)}{float(match.group(2)) * factor:.4f}",
+                               block, count=1)
+        if count != 1:
+            fail(f"{name} has no area to weight")
+        weighted[name] = (path, header, block)
+    type_libs = write_liberty(folder, "types", weighted, types)
     script = "".join(f"read_liberty {path}\n" for path in cone_libs)
     script += f"""read_verilog {folder}/cone.v
 hierarchy -check

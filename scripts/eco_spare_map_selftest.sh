@@ -11,7 +11,8 @@ fi
 edits=$1
 work=$2
 lib=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-spares="sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_4"
+# The types of the ECO stage, from flow/eco.mk through make
+spares=${SPARE_LOGIC_TYPES:?give the spare logic types as SPARE_LOGIC_TYPES}
 for input in "$edits" "$lib"; do
   if [ ! -f "$input" ]; then
     echo "SELFTEST FAIL: missing $input"
