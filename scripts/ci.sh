@@ -40,6 +40,8 @@ step synthesis make synth
 step cells bash -c 'make check-cells && make check-cells-selftest'
 step placement make floorplan place
 step floorplan make floorplan-check
+step spares bash -c 'make spare-reach spare-reach-selftest SPARE_DEF=build/pnr/2_place.def'
+step spare-map make eco-spare-map-selftest
 step resets bash -c 'make reset-paths && make reset-paths-selftest'
 step equivalence make equiv-place
 step early signoff_step signoff/siaya_cr.toml build/signoff/ci_early --early build/pnr/2_place.def

@@ -52,6 +52,9 @@ step reset-x make xcheck NETLIST=build/pnr/final.v
 step rc-correlation make rc-correlation
 step gap-crossings make gap-crossings
 step gap-crossings-selftest make gap-crossings-selftest
+step spare-reach make spare-reach
+step spare-reach-selftest make spare-reach-selftest
+step eco-spare-map-selftest make eco-spare-map-selftest
 step stage-margins make stage-margins
 step worst-paths make worst-paths
 step pictures make layout-image
