@@ -109,7 +109,12 @@ METAL_EDITS = $(METAL_DIR)/edits_spare.tcl
 SPARE_LOGIC_TYPES = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1 \
   sg13g2_mux2_1 sg13g2_buf_2
 
-.PHONY: eco-metal eco-metal-layout eco-spare-map-selftest
+.PHONY: eco-metal eco-metal-layout eco-spare-map-selftest eco-metal-image
+# The rerouted nets and the spares used, over the start layout
+eco-metal-image:
+	python3 scripts/eco_image.py $(RELEASE_PNR_DIR)/final.def $(METAL_PNR_DIR)/final.def \
+	  $(METAL_PNR_DIR)/reports/eco_changes.rpt $(METAL_PNR_DIR)/eco_metal.png $(addprefix --lef ,$(filter-out %tech.lef,$(GDS_LEFS)))
+
 # The mapping must refuse a wrong mapping and an incomplete type list, with the stage's own types; the cone
 # is release 1.1's, kept under tests/cases
 eco-spare-map-selftest:
