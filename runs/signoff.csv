@@ -3,16 +3,16 @@ siaya_cr,bench_idle_from_ns,80896
 siaya_cr,bench_idle_to_ns,130894
 siaya_cr,bench_spectrum_cycles,2960
 siaya_cr,bench_symbol_rate_msps,480.02
-siaya_cr,cell_area_um2,534250
+siaya_cr,cell_area_um2,547684
 siaya_cr,core_area_um2,2.07372e+06
 siaya_cr,die_area_um2,2.13789e+06
 siaya_cr,excepted_endpoints,24
 siaya_cr,exceptions,8
-siaya_cr,hold_slack_ns,0.099432
+siaya_cr,hold_slack_ns,0.103394
 siaya_cr,max_delays_ns,24.999
 siaya_cr,period_ns,8.333
-siaya_cr,power_mw,31.0732
-siaya_cr,setup_slack_ns,0.987155
+siaya_cr,power_mw,32.2192
+siaya_cr,setup_slack_ns,0.996776
 siaya_cr,synth_cells,35450
-siaya_cr,timed_endpoints,14410
-siaya_cr,wire_length_um,1.77386e+06
+siaya_cr,timed_endpoints,14754
+siaya_cr,wire_length_um,1.80098e+06
