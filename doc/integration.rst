@@ -580,3 +580,81 @@ What changes:
   the kit (run r21), and the kit's extra DRC rules (862) found nothing on the
   1.3 GDS.
 
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the 1.3 netlist with 795 spare cells in 37
+clusters (plan.rst, Release 1.4), so that a later functional change can be
+made in the metal and via layers alone. It takes the place of 1.1 to 1.3 in
+the chip without a change there. Figures are from its sign-off (run r24).
+
+What does not change:
+
+- the outline, the core and the die, every signal pin by name, layer,
+  position and size, and the TopMetal1 straps and supply pieces (``make
+  lef-pins``);
+- the macros' places, the keep-outs, the layers, the supplies, the power grid
+  and the IR-drop shares (0.5% for the block, 2.5% for the chip);
+- the RTL and the synthesis netlist, so the register map, ``ID`` and every
+  outcome at the ports are those of 1.1;
+- the clock and reset ports and their rules, the port budgets and the modes.
+
+What changes:
+
+- Spare cells. Every spare is a fixed instance whose name begins with
+  ``spare_``. ``make handoff`` writes the list (instance, cell, origin,
+  orientation, cluster, clock) as ``siaya_cr_spares.txt`` beside the other
+  views; the list of this release is ``doc/siaya_cr_spares.txt``, written by
+  ``scripts/spare_list.py`` from the final DEF. Gate inputs sit on the
+  clusters' own tie cells and outputs are open. A spare flop has its clock,
+  reset and scan enable connected and sits in a scan chain, with ``D`` on a
+  tie. The chip sees the spares only as cells inside the block.
+- Power. Sign-off's figure at the sustained workload is 32.22 mW (31.07 mW
+  in 1.3), of which 0.76 mW more clock power for the 86 spare flops, whose
+  branches close while the block idles. The static drop is 0.065% on the
+  worse rail (0.78 mV), inside the block's share of 0.5%.
+- The scan chains: 8 chains of 370 or 371 flops, the spare flops among
+  them, and chain 6 passes from ``clk`` to ``axil_clk`` once through a
+  lockup latch. A pattern set generated for 1.3 does not fit. The spare
+  flops shift and capture a constant 0.
+- The timing views. ``make lib-arcs`` at the slow corner, against 1.1: the
+  clock-to-output of ``m_axis_tdata`` is 2.12 to 2.66 ns, ``scan_out``
+  leaves 1.94 to 2.35 ns after ``clk`` and 3.08 to 3.19 ns after
+  ``axil_clk``, and ``s_axil_rdata`` 1.99 to 2.38 ns after ``axil_clk``.
+  The hold requirement of ``s_axis_tdata`` is 0.65 to 0.93 ns. The block
+  meets every port budget in both modes, and a top must time the block again
+  with 1.4's views.
+- The cell counts: 40,626 placed cells and 547,684 µm² of standard cells,
+  of which the spares are 795 cells and 12,890 µm².
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A change after tape-out is written as a patch of the sources in ``eco/``
+and made with ``make eco-metal ECO_PATCH=eco/NAME.patch`` on the routed
+database of the release:
+
+1. The patch is applied to a copy of the sources, the copy is synthesized
+   with the release settings, and ``scripts/eco_cones.py`` finds the changed
+   cones against the routed netlist.
+2. ``scripts/eco_spare_map.py`` maps the cone's gates onto the spare logic
+   types and proves the mapping equal to the cone.
+3. ``flow/eco_metal.tcl`` wires each gate and register into the nearest
+   free spare within the reach of 300 µm, opens the outputs of the gates the
+   patch replaces, takes spare delay cells and buffers for hold and fanout,
+   routes the touched nets again, and checks setup and hold at both corners
+   on extracted wires. It refuses, with a message and a non-zero status, a
+   cone that the free spares within reach cannot hold, and it adds, removes,
+   moves or resizes no instance.
+4. The database is signed off with a configuration like
+   ``signoff/siaya_cr_eco_metal.toml``: ``[frozen]`` keeps the base layers,
+   pins and outline of the release, ``equiv`` compares the patched
+   synthesis, ``rtl`` the patched RTL, and the function group runs with the
+   change's own testbench.
+5. The chip receives new metal and via layers of the block, new netlist and
+   SPEF, and new timing views; the base layers and the LEF do not change.
+
+A trial on release 1.4 (runs/r25_eco_metal.rst) added a sticky status bit
+through 45 spares in this way, and a patch needing 16 ``axil_clk`` flops in
+the register block was refused.
