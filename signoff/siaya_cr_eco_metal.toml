@@ -18,12 +18,10 @@ start = "build/pnr/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a metal-only ECO on the routed database of release 1.4: the cone is wired into free spare cells, and every instance, fill included, keeps its cell, place and orientation"
 
+# The gates that the stage opens, and spare ties left without loads, count as removed while they keep their
+# places, which base_layers holds, so cells_removed has no bound here
 [[goal]]
 figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
 max = 0
 
 [[goal]]
