@@ -322,6 +322,90 @@ stage that measures them.
      - none
      - 0
      - 1,086,362 µm², 52%
+   * - r24a
+     - routed; spares on the free clk branch, reset on a tie (review R53, R54)
+     - 460db96
+     - +0.704 (flow)
+     - 0
+     - +0.100 (fast, flow)
+     - none
+     - 0
+     - 37 clusters, 750 spares
+   * - r24b
+     - routed, sign-off ``--only logic,timing,layout,decks``: 22 passed
+     - 6fb338e
+     - +1.027
+     - 0
+     - +0.094 (fast)
+     - none
+     - 0
+     - 546,544 µm², 40,724 cells
+   * - r24c
+     - routed; spare flops on the root gates' branches, idle on placement
+       estimates 3.14%
+     - 6fb338e with the branches of 28242aa
+     - +0.790 (flow)
+     - 0
+     - +0.100 (fast, flow)
+     - none
+     - 0
+     - 35 clusters, 750 spares
+   * - r24d
+     - routed; centres searched in rings, 37 clusters
+     - 28242aa
+     - +0.192 (flow, ``scan_en``)
+     - 0
+     - +0.100 (fast, flow)
+     - none
+     - 0
+     - 795 spares
+   * - r24
+     - release 1.4 layout, sign-off recorded (SIGNOFF OPEN: the area and cell
+       goals)
+     - 28242aa
+     - +0.997
+     - 0
+     - +0.103 (fast)
+     - none
+     - 0
+     - 547,684 µm², 40,626 cells
+   * - r25a
+     - metal-only ECO of the first F_ESCAPED form, stopped on timing
+     - the stage before 1b031b4
+     - −4.255 (flow)
+     -
+     -
+     -
+     -
+     - 64 spare gates
+   * - r25b
+     - metal-only ECO of ``eco/f_escaped.patch``, to GDS
+     - 1b031b4
+     - +0.190 (flow, ``scan_en``)
+     - 0
+     - +0.098 (fast, flow)
+     - none
+     - 0
+     - 49 spares, 113 nets
+   * - r25c
+     - ``eco/refused_flops.patch`` refused
+     - 1b031b4
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r25
+     - sign-off of r25b, ``--only logic,timing,layout,decks`` (SIGNOFF
+       PARTIAL, 23 passed, base layers frozen)
+     - fe01eed
+     - +0.997
+     - 0
+     - +0.093 (fast)
+     - none
+     - 0
+     - 547,684 µm², 40,626 cells
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
@@ -329,25 +413,29 @@ constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
 ``r04_signoff.rst`` (whole sign-off runs and the own measurements, and r05,
 the rebuild from a clean checkout), ``r06_review_fixes.rst`` (reset sampling,
 the clock pin spread, the lock clear and the global router's reserve in the
-macro row, with the RC correlation attempts, and r07, the rebuild from a
-clean checkout), ``r08_closure.rst`` (the outline goal, the kit's extra DRC
-rules, metal fill, and the ten worst setup and hold paths),
-``handoff_views.rst`` (the hand-off views and how the chip reads them) and
-``r09_release.rst`` (r09, the rebuild from a clean checkout, and r10, release
-1.0), ``r11_eco.rst`` (the ECO of release 1.1), ``r12_trial_fill.rst`` (the
-trial fill and the kit's density rules) and ``r13_release.rst`` (release 1.1
-from a clean checkout), ``r14_breakdown.rst`` (where the area and power of 1.1
-go), ``r15_flow.rst`` (layout settings for area on the 1.1 RTL),
-``r16_recovery.rst`` (the RTL of 1.2 and its layout), ``r17_release.rst``
-(sign-off of release 1.2), ``r18_clean.rst`` (release 1.2 from a clean
-checkout), ``r19_correlation.rst`` (the RC correlation of 1.2, and the
-layout and sign-off after it), ``r20_clean.rst`` (that layout from a clean
-checkout, and its release bars), ``r21_crossings.rst`` (the north row's
-gaps of release 1.3, its layout and sign-off) and ``r22_clean.rst`` (release
-1.3 from a clean checkout, its release bars, and r23, the final commit from a
-clean checkout). The placement pictures are ``r01_place.png``
-and ``r06_place.png``, and the routed block is ``r08_routed.png`` (release
-1.0), ``r11_routed.png`` (release 1.1), ``r17_routed.png`` and
-``r19_routed.png`` (release 1.2 before and after run r19) and
-``r21_routed.png`` (release 1.3). ``signoff.csv`` holds the figures of
-the last whole sign-off run, which its record check compares.
+macro row, with the RC correlation attempts, and r07, the rebuild from a clean
+checkout), ``r08_closure.rst`` (the outline goal, the kit's extra DRC rules,
+metal fill, and the ten worst setup and hold paths), ``handoff_views.rst``
+(the hand-off views and how the chip reads them) and ``r09_release.rst`` (r09,
+the rebuild from a clean checkout, and r10, release 1.0), ``r11_eco.rst`` (the
+ECO of release 1.1), ``r12_trial_fill.rst`` (the trial fill and the kit's
+density rules) and ``r13_release.rst`` (release 1.1 from a clean checkout),
+``r14_breakdown.rst`` (where the area and power of 1.1 go), ``r15_flow.rst``
+(layout settings for area on the 1.1 RTL), ``r16_recovery.rst`` (the RTL of
+1.2 and its layout), ``r17_release.rst`` (sign-off of release 1.2),
+``r18_clean.rst`` (release 1.2 from a clean checkout), ``r19_correlation.rst``
+(the RC correlation of 1.2, and the layout and sign-off after it),
+``r20_clean.rst`` (that layout from a clean checkout, and its release bars),
+``r21_crossings.rst`` (the north row's gaps of release 1.3, its layout and
+sign-off) and ``r22_clean.rst`` (release 1.3 from a clean checkout, its
+release bars, and r23, the final commit from a clean checkout),
+``r24_spares.rst`` (the spare cells and the layout of release 1.4),
+``r25_eco_metal.rst`` (the trial of the metal-only ECO stage) and
+``r26_clean.rst`` (release 1.4 from a clean checkout). The placement pictures
+are ``r01_place.png`` and ``r06_place.png``, and the routed block is
+``r08_routed.png`` (release 1.0), ``r11_routed.png`` (release 1.1),
+``r17_routed.png`` and ``r19_routed.png`` (release 1.2 before and after run
+r19) and ``r21_routed.png`` (release 1.3) and ``r24_routed.png`` (release
+1.4), with the spare map ``r24_spare_map.png`` and the trial ECO
+``r25_eco_metal.png``. ``signoff.csv`` holds the figures of the last whole
+sign-off run, which its record check compares.
