@@ -1331,6 +1331,10 @@ The checks of 1.3 hold on the 1.4 layout, with 1.3's figures as bars where
 they are not limits: RC correlation (mean within 3%, every path within 10%),
 stage margins, skew and insertion delay, idle power within 15% of 1.3's,
 drop, DRC, LVS and antennas, the kit's extra rules and the trial fill, the 20
-release proofs, and the mutants. ``make spare-reach`` joins the own checks,
-and ``make handoff`` writes the spare list (instance, type, place) from the
-final database.
+release proofs, and the mutants. ``make spare-reach`` and its self-test and
+the self-test of the cone mapping (``make eco-spare-map-selftest``, which
+must see a wrong mapping and an incomplete type list refused) join the own
+checks of ``make signoff``, and CI runs the reach check on the placed design.
+``make handoff`` writes the spare list (instance, type, place) from the final
+database. The stage itself is tried on a patch of its own under ``eco/`` and
+must refuse the patch made to need more flops than lie within reach.
