@@ -332,6 +332,10 @@ that each of its checks rejects a faulty copy (run record
      - copies of the technology set-up's lists
      - all
      - present and not empty
+   * - ``siaya_cr_spares.txt``
+     - ``scripts/spare_list.py`` from ``final.def`` (release 1.4 on)
+     - all
+     - present, not empty, every spare fixed and named as the plan says
 
 The committed SDCs count the port budgets from the mean clock arrival at the
 block's registers, which a procedure installed with sign-off finds. The
