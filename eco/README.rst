@@ -130,10 +130,10 @@ Checks on the patched copy
 The model tests pass on the patched sources (35, of which 4 are new). The
 testbench run ``f_escaped`` passed in the simulator on the first form
 together with the 19 old runs, and failed on four wrong designs (no set, a
-clear on ``wdata[9]``, loads that count, a span half as wide). It was not run
-on the form of ``f_escaped.patch``, which sets the bit one ``clk`` cycle
-later; the run reads ``STATUS`` through the register interface, many cycles
-after each step.
+clear on ``wdata[9]``, loads that count, a span half as wide). On the form of
+``f_escaped.patch``, which sets the bit one ``clk`` cycle later, the runs
+``f_escaped``, ``lock_lost`` and ``regs`` pass with ``tb/run.sh`` of the
+patched copy; the other runs were not repeated on it.
 
 In the simulator's four-state runs the assertion
 ``window_end_apart_from_pass_end`` of ``cr_lock`` fails once at the first
