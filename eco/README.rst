@@ -127,13 +127,35 @@ Cones against the routed netlist of release 1.4 (runs r25b and r25c), as
 Checks on the patched copy
 --------------------------
 
-The model tests pass on the patched sources (35, of which 4 are new). The
-testbench run ``f_escaped`` passed in the simulator on the first form
-together with the 19 old runs, and failed on four wrong designs (no set, a
-clear on ``wdata[9]``, loads that count, a span half as wide). On the form of
-``f_escaped.patch``, which sets the bit one ``clk`` cycle later, the runs
-``f_escaped``, ``lock_lost`` and ``regs`` pass with ``tb/run.sh`` of the
-patched copy; the other runs were not repeated on it.
+Both forms were applied to a fresh copy of the sources and checked there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - ``f_escaped``
+     - ``f_escaped_same_cycle``
+   * - model tests (``pytest model``, 4 of them new)
+     - 35 passed
+     - 35 passed
+   * - ``tb/run.sh``: 20 runs and the 4 gate bench runs
+     - 24 passed, 0 failed
+     - 24 passed, 0 failed
+   * - the 20 runs in the four-state simulator
+     - ``BENCH PASS`` in each
+     - ``BENCH PASS`` in each
+   * - ``f_escaped`` on four wrong designs
+     - each one fails
+     - each one fails
+
+The 19 old runs keep the cycle counts of the unpatched sources in the
+four-state simulator, and ``tb/run.sh`` still reports 480.02 Msym/s and 2,960
+cycles a spectrum. In ``f_escaped`` every kind of step occurs: 10 inside to
+outside, 14 inside to inside, and 11 outside to outside and 13 outside to
+inside with ``tb/run.sh`` (9 and 15 in the four-state simulator). The four
+wrong designs are a bit that never sets, a clear on ``wdata[9]``, loads that
+count as escapes, and a span half as wide.
 
 In the simulator's four-state runs the assertion
 ``window_end_apart_from_pass_end`` of ``cr_lock`` fails once at the first

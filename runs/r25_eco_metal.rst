@@ -134,8 +134,9 @@ What was left out
 The function group (testbench, gate simulation, coverage, mutants) was left
 out with ``--only``: the locked testbench checks the 1.1 function, which the
 trial changes. The patch carries its own model tests (35 pass on the patched
-sources) and a testbench run ``f_escaped``, which passes on the patched RTL
-of r25b with ``lock_lost`` and ``regs`` (``tb/run.sh`` of the patched copy,
-RTL only; the other runs and the gate bench were not repeated). The goals of
-the configuration were not evaluated with ``--only``; the figures above stand
-in for them.
+sources) and a testbench run ``f_escaped``. With ``tb/run.sh`` of a patched
+copy, all 20 runs and the 4 gate bench runs pass on the RTL of r25b, and
+``f_escaped`` fails on four wrong designs (eco/README.rst). The gate bench
+ran on the synthesized copy, not on the ECO's routed netlist. The goals of the
+configuration were not evaluated with ``--only``; the figures above stand in
+for them.
