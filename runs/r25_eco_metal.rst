@@ -136,7 +136,7 @@ out with ``--only``: the locked testbench checks the 1.1 function, which the
 trial changes. The patch carries its own model tests (35 pass on the patched
 sources) and a testbench run ``f_escaped``. With ``tb/run.sh`` of a patched
 copy, all 20 runs and the 4 gate bench runs pass on the RTL of r25b, and
-``f_escaped`` fails on four wrong designs (eco/README.rst). The gate bench
-ran on the synthesized copy, not on the ECO's routed netlist. The goals of the
+``f_escaped`` fails on four wrong designs (eco/README.rst). All of these run
+on the RTL; no bench ran on the ECO's routed netlist. The goals of the
 configuration were not evaluated with ``--only``; the figures above stand in
 for them.
