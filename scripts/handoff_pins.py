@@ -135,8 +135,10 @@ def main():
         if abs(gate - database_gate) > AREA_TOLERANCE or abs(diff - database_diff) > AREA_TOLERANCE:
             faults.append(f"pin {name}: the database holds {database_gate:.6f} and {database_diff:.6f} um2, "
                           f"the kit's LEFs give {gate:.6f} and {diff:.6f}")
-        lef_gate = sum(value for value, _ in pin.antenna.get("ANTENNAGATEAREA", []))
-        lef_diff = sum(value for value, _ in pin.antenna.get("ANTENNADIFFAREA", []))
+        # One value a layer gives the area that the net reaches up to that layer, so the top layer's is the
+        # whole net's
+        lef_gate = max((value for value, _ in pin.antenna.get("ANTENNAGATEAREA", [])), default=0.0)
+        lef_diff = max((value for value, _ in pin.antenna.get("ANTENNADIFFAREA", [])), default=0.0)
         if direction == "input":
             if abs(lef_gate - gate) > AREA_TOLERANCE:
                 faults.append(f"pin {name}: ANTENNAGATEAREA {lef_gate:.6f}, its net reaches {gate:.6f} um2 of gate "
