@@ -1269,8 +1269,11 @@ would need a clock leaf and ``scan_en``.
 Names. Every spare instance begins with ``spare_``: a cell is
 ``spare_cNN_TYPE_K`` (``spare_c07_nand2_1_0``), an ``axil_clk`` flop
 ``spare_cNN_axil_sdfrbpq_1_K``, and a tie net ``spare_cNN_tielo_K_net``. No
-other instance of the design begins so, and the sign-off exceptions and the
-hand-off list match this prefix only.
+other instance of the design begins so, so the hand-off list and any
+sign-off exception can name the spares by this prefix and nothing else. Sign-off needed no ``allow`` or
+``inserted`` entry for the spares: structure, equivalence, RTL comparison,
+crossings and LVS pass with them as they are (runs r24b and r24), so no check
+is loosened for them or for the design's own logic.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

@@ -89,6 +89,10 @@ The change
      - 0, 0 (the global router found 2 antenna violations, which the
        detailed route avoided)
 
+The stage's change report, written by ``flow/eco_metal.tcl``, lists every
+spare taken, pin rewired, net rerouted and gate opened: ``r25_eco_changes.rpt``
+beside this record.
+
 Sign-off (r25) against the start (r24):
 
 .. list-table::
