@@ -1245,7 +1245,9 @@ cut.
 Placed early. The spares are created in the floorplan stage, after the power
 grid and before global placement, as fixed instances on three rows of the
 cluster, so the placer, the tree builder and the router work around them and
-the fill closes the gaps beside them.
+the fill closes the gaps beside them. The flow places no tap cells on this
+kit, and sign-off's placement check, which looks for taps where a kit needs
+them, passes with the spares (run r24).
 
 Ties and pins. Gate and clock-gate inputs go to the cluster's own tie cells,
 at most 8 pins each, and outputs stay open. Gates, ties and tie nets are
