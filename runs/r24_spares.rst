@@ -140,6 +140,14 @@ Sign-off figures unless noted, 1.3 from run r21 and 1.4 from run r24:
    * - clock power within ``power_mw``
      - 4.30 mW
      - 5.06 mW
+   * - standard-cell power at the workload (idle-power step, typical, run
+       r26 for 1.4)
+     - 36.61 mW
+     - 38.15 mW, of which the clock tree 5.88 (4.83 in 1.3) and the spares
+       0.43
+   * - idle, share of the workload
+     - 3.13% (1.15 mW)
+     - 3.19% (1.22 mW)
    * - leakage
      - 8.01 µW
      - 8.21 µW
@@ -169,14 +177,16 @@ Sign-off figures unless noted, 1.3 from run r21 and 1.4 from run r24:
 The spares cost 2.4% of the standard-cell area and 2.0% of the cells. Without
 them the layout is 1.3's within the spread between layouts of one netlist.
 The spare flops sit on the root gates' branches, which are open while the
-block tracks and estimates, so they add 0.76 mW of clock power to the
-workload and, with the tree closed, nothing while the block idles. The tree
+block tracks and estimates, so the workload draws 1.54 mW more (4.2%), most
+of it in the larger tree and the flops' clock pins, and stays under the own
+goal of 38.28 mW by 0.14 mW. Idle power rises by 6%, within the 15% that the
+plan allows, since the gated branches close while the block idles. The tree
 builder balanced the larger branches with less skew than in 1.3.
 
 What was not run
 ----------------
 
-The own checks of ``make signoff`` on r24 (RC correlation, idle power on
-extraction, stage margins and the rest) are recorded with the rebuild from
-a clean checkout (run r26). ``make eco`` (the functional ECO of 1.1) was not
+The own checks of ``make signoff`` on this layout (RC correlation, idle
+power on extraction, stage margins and the rest) are recorded with the
+rebuild from a clean checkout (run r26). ``make eco`` (the functional ECO of 1.1) was not
 run on a 1.4 layout.
