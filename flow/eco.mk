@@ -134,7 +134,7 @@ eco-metal-layout:
 	  --types "$(SPARE_LOGIC_TYPES)" --out $(METAL_DIR)/edits_spare.json --tcl $(METAL_EDITS) \
 	  --report $(METAL_DIR)/spare_map.txt
 	@mkdir -p $(METAL_PNR_DIR)
-	@rm -f $(METAL_PNR_DIR)/final.odb $(METAL_PNR_DIR)/final.def $(METAL_PNR_DIR)/final.v $(METAL_PNR_DIR)/final.gds
+	@rm -f $(addprefix $(METAL_PNR_DIR)/,final.odb final.def final.v final.gds 6_final.odb 6_final.def 7_eco_missed.odb)
 	@start=$$(date +%s); status=0; \
 	$(PNR_ENV) PNR_DIR=$(METAL_PNR_DIR) ECO_START=$(RELEASE_PNR_DIR)/final.odb ECO_EDITS=$(METAL_EDITS) \
 	  $(PNR) flow/eco_metal.tcl > $(METAL_PNR_DIR)/7_eco.log 2>&1 || status=$$?; \

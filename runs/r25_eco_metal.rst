@@ -132,6 +132,14 @@ On the stage's own extracted timing the worst new hold path is +0.098 ns at
 the fast corner, from ``window_read_data[10]`` to ``s_axil_rdata[10]``, with
 two spare delay cells in front of ``f_escape_seen``.
 
+From a clean checkout
+---------------------
+
+In the clone of run r27 (commit 7af4461), ``make eco-metal
+ECO_PATCH=eco/f_escaped.patch`` made the same DEF byte for byte in 63 s, and
+``eco/refused_flops.patch`` was refused again with the same seven shortages
+(make's exit status 2).
+
 What was left out
 -----------------
 
