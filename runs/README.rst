@@ -406,6 +406,27 @@ stage that measures them.
      - none
      - 0
      - 547,684 µm², 40,626 cells
+   * - r26
+     - ``make signoff`` from a clean checkout of a25c63b (SIGNOFF OPEN: the
+       area and cell goals; 28 own steps pass, the hand-off pin check fails
+       on its own sum of per-layer gate areas)
+     - a25c63b
+     - +0.997
+     - 0
+     - +0.103 (fast)
+     - none
+     - 0
+     - 547,684 µm², 40,626 cells
+   * - r27
+     - ``make signoff`` from a clean checkout with the check mended (SIGNOFF
+       OPEN: the area and cell goals; all 29 steps pass)
+     - 7af4461
+     - +0.997
+     - 0
+     - +0.103 (fast)
+     - none
+     - 0
+     - 547,684 µm², 40,626 cells
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),

@@ -85,9 +85,23 @@ Release bars and decks
 - ``make trial-fill`` on the 1.4 GDS: the filled copy passed 590 rules with
   the density rules, no marker, 439 s.
 
+r27: the rebuild with the mended check
+--------------------------------------
+
+``make signoff`` in a fresh clone of commit 7af4461 rebuilt the same DEF
+again. Sign-off gave ``SIGNOFF OPEN siaya_cr (not signed off): 29 passed;
+open: goals``, and all 29 steps of ``make signoff`` passed in 105 minutes. The figures of r26 repeat: RC
+correlation mean −0.24% and worst −4.43%, 2 detours off the worst paths,
+none of 7,380 endpoints failing its margin, the 20 release proofs,
+``handoff-check`` with all 7 checks passing, and idle power at 3.19% of a 38.146 mW workload.
+
 CI
 --
 
-``.ci/run`` from a clean clone of commit a4981d5, with an empty home
-folder: 12 steps passed in 15.4 minutes, among them the reach check and its
-self-test on the placed design (7 s) and the mapping self-test (4 s).
+``.ci/run`` from a clean clone with an empty home folder:
+
+- commit a4981d5: 12 steps passed in 15.4 minutes, among them the reach
+  check and its self-test on the placed design (7 s) and the mapping
+  self-test (4 s);
+- commit 99f03d5: 12 steps passed in 19.4 minutes, while a clean rebuild
+  ran beside it (the function step, with mutants and coverage, 759 s).

@@ -26,17 +26,20 @@ Release 1.4 is the layout of the 1.3 netlist with 795 spare cells in 37
 clusters, placed in the floorplan stage, and a scripted metal-only ECO stage
 (doc/plan.rst, Release 1.4). It drops into the chip in place of 1.1 to 1.3:
 the same outline, pins, TopMetal1 straps, register map, `ID` and port
-behaviour. Its figures are from the layout of commit 28242aa (run r24);
-later commits change no RTL or layout script. Sign-off gives `SIGNOFF OPEN
-siaya_cr: 28 passed; open: goals`: every check of the sign-off command passes
-but two of the project's own goals, area and cell count, which stand in
-`tb/pending` with their figures with and without the spares, so release 1.4 is
-not signed off. A trial patch, a second sticky status bit, was made in metal
-and vias alone through 49 spares and signed off with its own configuration
-(run r25), and a patch needing more flops than lie within reach was refused.
-Release 1.3 stays buildable from commit f14188b, release 1.2 from commit
-8e0fa16, and releases 1.0 and 1.1 from commit 6afaa43 (`RELEASE=1 make
-signoff` there).
+behaviour. Its figures are from the layout of commit 28242aa (run r24); later
+commits change no RTL or layout script. Sign-off gives `SIGNOFF OPEN siaya_cr:
+29 passed; open: goals`: every check of the sign-off command passes but two of
+the project's own goals, area and cell count, which stand in `tb/pending` with
+their figures with and without the spares, so release 1.4 is not signed off.
+With the release bars sign-off fails on those two goals alone. `make signoff`
+from a clean checkout rebuilt the same DEF byte for byte (run r26), and found
+a fault in the project's own hand-off pin check, now mended; the rebuild of
+that commit passed all 29 steps (run r27). CI passed its 12 steps in 15 to 19
+minutes. A trial patch, a second sticky status bit, was made in metal and vias
+alone through 49 spares and signed off with its own configuration (run r25),
+and a patch needing more flops than lie within reach was refused. Release 1.3
+stays buildable from commit f14188b, release 1.2 from commit 8e0fa16, and
+releases 1.0 and 1.1 from commit 6afaa43 (`RELEASE=1 make signoff` there).
 
 | target | limit | 1.1 | 1.2 | 1.3 | 1.4 | run |
 | --- | --- | --- | --- | --- | --- | --- |
