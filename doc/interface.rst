@@ -109,7 +109,8 @@ Addresses are byte addresses. Bits 1:0 of an address are ignored. Every
 register is 32 bits, and unlisted bits read 0. ``wstrb`` selects the bytes that
 a write changes in the RW registers. A write to an RO register answers OKAY
 and changes nothing, except that a 1 written to ``STATUS[9]`` with ``wstrb[1]``
-set clears ``LOCK_LOST``. A write to a command or window register
+set clears ``LOCK_LOST``, and a 1 written to ``STATUS[10]`` with ``wstrb[1]``
+set clears ``F_ESCAPED``. A write to a command or window register
 (``F_MANUAL`` load, ``EST_CMD``, ``TW_DATA``) acts on the whole word whatever
 ``wstrb`` holds, as long as one strobe is set.
 
@@ -125,8 +126,8 @@ set clears ``LOCK_LOST``. A write to a command or window register
    * - 0x000
      - ``ID``
      - RO
-     - 0x4352_0204
-     - [31:16] 0x4352, [15:8] version 2 (1 in release 1.0), [7:0] ``LANES``
+     - 0x4352_0304
+     - [31:16] 0x4352, [15:8] version 3 (2 in releases 1.1 to 1.4, 1 in release 1.0), [7:0] ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -166,7 +167,7 @@ set clears ``LOCK_LOST``. A write to a command or window register
      - ``STATUS``
      - RO, [9] W1C
      - 0x100 in core reset, else 0
-     - [0] ``LOCK``. [1] ``EST_BUSY``. [2] ``EST_DONE``: the last run completed. [3] ``SEED_VALID``: the last completed run found a peak. [4] ``NO_PEAK``: the last completed run found none. [5] ``ABORTED``: the last run was aborted. [6] ``SEED_LOADED``: the last load of F came from a seed. [8] ``CORE_RESET``: the core is in reset. [9] ``LOCK_LOST``: ``LOCK`` was lost during a pass since the bit was last cleared (see Loss of lock). Release 1.0 has no bit 9 and reads it as 0.
+     - [0] ``LOCK``. [1] ``EST_BUSY``. [2] ``EST_DONE``: the last run completed. [3] ``SEED_VALID``: the last completed run found a peak. [4] ``NO_PEAK``: the last completed run found none. [5] ``ABORTED``: the last run was aborted. [6] ``SEED_LOADED``: the last load of F came from a seed. [8] ``CORE_RESET``: the core is in reset. [9] ``LOCK_LOST``: ``LOCK`` was lost during a pass since the bit was last cleared (see Loss of lock). Release 1.0 has no bit 9 and reads it as 0. [10] ``F_ESCAPED``: a loop correction took F out of the seed span since the bit was last cleared (see Escape of F). Releases before 1.5 have no bit 10 and read it as 0.
    * - 0x024
      - ``SPECTRA``
      - RO
@@ -302,6 +303,35 @@ gap in the input, and a failed window in the next pass is a loss.
 The bit belongs to the crossing from the core to the registers, so either
 reset clears it (see Reset of one domain alone).
 
+Escape of F
+~~~~~~~~~~~
+
+Every seed that the estimator can load is a bin from −256 to 255 times 2^19,
+so F lies in the seed span, −2^27 ≤ F < 2^27 as a signed 32-bit word, while
+the loop tracks a carrier that the estimator could have found. A loop that
+carries F out of the span has run away, and software should start a new
+estimator run. ``F_ESCAPED`` (``STATUS[10]``, release 1.5) records that.
+
+- A loop correction that takes F from inside the span to outside, in a
+  ``clk`` cycle with no F load (``F_MANUAL`` or seed), is an escape. The bit
+  sets at the first rising ``axil_clk`` edge after the ``clk`` edge that
+  follows the update (its set edge).
+- Loads never set the bit, whatever value they load, and a correction in the
+  cycle of a load is dropped (see Where requests meet). Corrections that keep
+  F outside, or bring it back inside, do not set it either. Two escapes are
+  therefore at least two ``clk`` cycles apart.
+- A write of 1 to ``STATUS[10]`` with ``wstrb[1]`` set clears the bit at its
+  clear edge, as for ``LOCK_LOST``. An escape whose set edge is the clear edge
+  leaves the bit set. An escape with an earlier set edge is cleared with it.
+  Bits 9 and 10 clear independently, and one write can clear both.
+- A read returns the bit as it stood just before the edge at which its
+  ``s_axil_rvalid`` rises, as for ``LOCK_LOST``.
+- Either reset clears the bit, and it reads 0 while the core is in reset.
+
+The bit crosses from the core to the registers as ``LOCK_LOST`` does. In the
+repository, release 1.5 is release 1.4's sources with ``eco/release_1_5.patch``
+applied.
+
 Where requests meet
 -------------------
 
@@ -342,6 +372,10 @@ Where requests meet
    * - a read of ``STATUS`` whose ``s_axil_rvalid`` rises at the clear edge of a write
      - the read returns the bit before the clear
    * - a clear of ``LOCK_LOST`` while the core is in reset
+     - no effect, OKAY. The bit reads 0 throughout the reset
+   * - an escape of F and a clear of ``F_ESCAPED`` at the same ``axil_clk`` edge
+     - the bit stays set
+   * - a clear of ``F_ESCAPED`` while the core is in reset
      - no effect, OKAY. The bit reads 0 throughout the reset
 
 Outcomes left free
@@ -396,9 +430,10 @@ Core reset alone (``rst_n`` low):
   low and input groups are ignored;
 - pending ``F_MANUAL`` loads, ``START`` commands and window accesses are dropped
   (a waiting window access answers SLVERR);
-- the registers keep their values and stay accessible, except ``LOCK_LOST``,
-  which clears and reads 0 until a new loss. A loss at the ``clk`` edge at
-  which the core reset takes effect is not reported. ``LOCK`` is 0 when the
+- the registers keep their values and stay accessible, except ``LOCK_LOST``
+  and ``F_ESCAPED``, which clear and read 0 until a new loss or escape. A loss
+  or escape at the ``clk`` edge at which the core reset takes effect is not
+  reported. ``LOCK`` is 0 when the
   core leaves reset and cannot rise within a window, so it cannot fall at the
   edge at which the reset ends;
 - after release the core loads its whole configuration copy from the
@@ -413,10 +448,10 @@ Register reset alone (``axil_rst_n`` low):
   serving finishes there with no response;
 - the tracking path and a running estimator run carry on with the
   configuration they have. F and P are not touched;
-- ``LOCK_LOST`` clears. Losses at ``clk`` edges up to the second rising
-  ``clk`` edge at which ``axil_rst_n`` is high are dropped. A later loss sets
-  the bit at its set edge, or at the latest one ``axil_clk`` edge after the
-  register domain leaves reset. ``LOCK`` itself is not cleared, so it can read
+- ``LOCK_LOST`` and ``F_ESCAPED`` clear. Losses and escapes at ``clk`` edges
+  up to the second rising ``clk`` edge at which ``axil_rst_n`` is high are
+  dropped. A later one sets its bit at its set edge, or at the latest one
+  ``axil_clk`` edge after the register domain leaves reset. ``LOCK`` itself is not cleared, so it can read
   1 at once;
 - after release the core reloads its configuration copy from the registers,
   now at their reset values, so ``LOOP_EN`` reads and acts as 0.
