@@ -1,14 +1,38 @@
 #!/usr/bin/env bash
 # Runs every testbench run on the RTL in the four-state simulator (poppy), as tb/run.sh does in Verilator.
 # Usage: tools/bench_sim.sh [TESTS [GATE_TESTS]]
+# BENCH_SOURCES=DIR runs from a patched copy of the sources, with the runs of its design.json unless TESTS is
+# given; BENCH_SIM_DIR is the work folder (build/bench_sim).
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-tests=${1:-"workload qpsk oqpsk gaps acquire lowsnr est_edges seedlock regs resets window idle pass_abort reset_edges reset_config passes"}
+cannot_run() { echo "bench_sim: cannot run: $*"; echo "0 passed, 1 failed"; exit 2; }
+command -v poppy > /dev/null || cannot_run "poppy is not on PATH"
+work=$(realpath -m "${BENCH_SIM_DIR:-build/bench_sim}")
+sources=${BENCH_SOURCES:-}
+default_tests="workload qpsk oqpsk gaps acquire lowsnr est_edges seedlock regs resets window idle pass_abort reset_edges reset_config passes"
+
+# PATCHED COPY
+# Each entry of the copy's bench plusargs is one run, such as +test=regs,reset_config,lock_lost
+if [ -n "$sources" ]; then
+  [ -s "$sources/design.json" ] || cannot_run "$sources/design.json is missing"
+  [ -s "$sources/tb/sim.f" ] || cannot_run "$sources/tb/sim.f is missing"
+  default_tests=$(python3 - "$sources/design.json" <<'PY'
+import json, sys
+runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+bad = [run for run in runs if not run.startswith("+test=") or " " in run]
+if bad or not runs:
+    sys.exit(f"bench plusargs not of the form +test=NAMES: {bad or 'none listed'}")
+print(" ".join(run[len("+test="):] for run in runs))
+PY
+) || cannot_run "no runs read from $sources/design.json"
+  cd "$sources"
+fi
+
+tests=${1:-$default_tests}
 gate_tests=${2-"reset_open idle_traffic idle_run reload"}
-work=build/bench_sim
 mkdir -p "$work"
-command -v poppy > /dev/null || { echo "bench_sim: cannot run: poppy is not on PATH"; echo "0 passed, 1 failed"; exit 2; }
+echo "bench_sim: $(pwd), runs: $tests"
 
 passed=0
 failed=0

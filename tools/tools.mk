@@ -20,11 +20,12 @@ equiv-place: $(PNR_DIR)/2_place.odb $(SYNTH_NETLIST)
 # RESET X CHECK
 # Four-state run of NETLIST through reset; no control output may be X or Z afterwards.
 NETLIST ?= $(BUILD)/pnr/2_place.v
+XCHECK_DIR ?= $(BUILD)/xcheck/$(basename $(notdir $(NETLIST)))
 XCHECK_SELFTEST = $(BUILD)/xcheck/selftest
 
 .PHONY: xcheck xcheck-selftest
 xcheck:
-	SIM="$(SIM)" tools/xcheck.sh $(NETLIST)
+	SIM="$(SIM)" XCHECK_DIR=$(XCHECK_DIR) tools/xcheck.sh $(NETLIST)
 
 # The copy's s_axil_bvalid flop has no reset: the check must exit 1 and name that output.
 xcheck-selftest:
@@ -39,9 +40,13 @@ xcheck-selftest:
 	fi
 
 # TESTBENCH IN THE FOUR-STATE SIMULATOR
+# BENCH_SOURCES=DIR runs the bench of a patched copy from inside it, with the runs of its design.json
+BENCH_SOURCES ?=
+BENCH_SIM_DIR ?= $(BUILD)/bench_sim
+
 .PHONY: bench-sim
 bench-sim:
-	tools/bench_sim.sh
+	BENCH_SOURCES=$(BENCH_SOURCES) BENCH_SIM_DIR=$(BENCH_SIM_DIR) tools/bench_sim.sh
 
 # EQUIVALENCE OF THE ROUTED NETLIST
 # The RTL against the placed netlist, then the placed netlist against the routed one
@@ -49,7 +54,10 @@ equiv-final: $(PNR_DIR)/final.v $(SYNTH_NETLIST)
 	tools/equiv_final.sh $(BUILD) $(PNR_DIR)/2_place.v $(PNR_DIR)/final.v $(RTL_FILES)
 
 # EQUIVALENCE OF THE ECO
-# The patched RTL against its synthesis, then that netlist against the ECO's routed netlist
+# The patched RTL against its synthesis, then that netlist against the ECO's routed netlist. ECO_EQUIV_DIR
+# names another ECO folder, such as a release made by the metal-only stage.
+ECO_EQUIV_DIR ?= $(BUILD)/eco
+
 .PHONY: eco-equiv
-eco-equiv: $(BUILD)/eco/pnr/final.v $(BUILD)/eco/synth/siaya_cr.v
-	tools/equiv_eco.sh $(BUILD)/eco $(BUILD)/eco/pnr/final.v
+eco-equiv: $(ECO_EQUIV_DIR)/pnr/final.v $(ECO_EQUIV_DIR)/synth/siaya_cr.v
+	tools/equiv_eco.sh $(ECO_EQUIV_DIR) $(ECO_EQUIV_DIR)/pnr/final.v
