@@ -140,10 +140,11 @@ equiv-release-selftest:
 # must agree with the flow's chain report where the netlist's folder has one.
 NETLIST ?= $(BUILD)/pnr/2_place.v
 SCAN_REPORT ?= $(wildcard $(dir $(NETLIST))reports/scan_chains.rpt)
+SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift/$(basename $(notdir $(NETLIST)))
 
 .PHONY: scan-shift scan-shift-selftest
 scan-shift:
-	scripts/scan_shift.sh $(NETLIST) $(SCAN_REPORT)
+	SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR) scripts/scan_shift.sh $(NETLIST) $(SCAN_REPORT)
 
 # Faulty copies of NETLIST: two links swapped, one SCD tied low, one SCE tied low. Each must be rejected.
 scan-shift-selftest:
@@ -198,10 +199,13 @@ $(HANDOFF_DIR)/siaya_cr.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Spare cells for a metal-only ECO at the chip: instance, cell, origin, orientation, cluster, clock
+# Spare cells for a metal-only ECO at the chip: instance, cell, origin, orientation, cluster, clock. After an
+# ECO, SPARE_LIST names scripts/spare_use.py, which adds whether the ECO took each spare.
+SPARE_LIST ?= python3 scripts/spare_list.py
+
 $(HANDOFF_DIR)/siaya_cr_spares.txt: $(PNR_DIR)/final.def scripts/spare_list.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_list.py $< --out $@
+	$(SPARE_LIST) $< --out $@
 
 $(HANDOFF_DIR)/%_cells.txt: $(TECH_DIR)/%_cells.txt
 	@mkdir -p $(@D)
@@ -253,6 +257,8 @@ lef-pins-selftest: $(HANDOFF_LEF)
 POWER_NETLIST ?= $(PNR_DIR)/final.v
 POWER_LAYOUT ?= $(PNR_DIR)/final.def
 POWER_SPEF ?=
+POWER_BENCH ?= tb/siaya_cr_tb.sv
+POWER_DIR ?= $(BUILD)/power
 
 # Endpoints that meet a stage's setup margin at placement, clock tree or global route must meet setup
 # after extraction of the final layout. The stages are timed from their databases in the router.
@@ -270,28 +276,29 @@ BREAKDOWN_DIR = $(BUILD)/breakdown
 
 .PHONY: idle-power idle-power-selftest stage-margins rc-correlation rc-fit breakdown
 idle-power:
-	scripts/idle_power.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
+	POWER_DIR=$(POWER_DIR) POWER_BENCH=$(POWER_BENCH) scripts/idle_power.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
 
 # The check must reject the same run with its idle and workload windows swapped
 idle-power-selftest:
-	scripts/idle_power_selftest.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
+	POWER_DIR=$(POWER_DIR) POWER_BENCH=$(POWER_BENCH) scripts/idle_power_selftest.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
 
 breakdown:
 	@mkdir -p $(BREAKDOWN_DIR)
 	BREAKDOWN_DEF=$(POWER_LAYOUT) BREAKDOWN_SPEF_TYP=$(BUILD)/stage_margins/final_nominal.spef \
-	  BREAKDOWN_SPEF_SLOW=$(BUILD)/stage_margins/final.spef BREAKDOWN_SAIF=$(BUILD)/power/workload.saif \
+	  BREAKDOWN_SPEF_SLOW=$(BUILD)/stage_margins/final.spef BREAKDOWN_SAIF=$(POWER_DIR)/workload.saif \
 	  BREAKDOWN_SCOPE=siaya_cr_power/bench/dut BREAKDOWN_OUT=$(BREAKDOWN_DIR)/instances.tsv \
 	  $(OPENROAD) scripts/breakdown.tcl > $(BREAKDOWN_DIR)/breakdown.log 2>&1 || { tail -n 5 $(BREAKDOWN_DIR)/breakdown.log; exit 1; }
 	python3 scripts/breakdown.py $(BREAKDOWN_DIR)/instances.tsv | tee $(BREAKDOWN_DIR)/breakdown.txt
 
 stage-margins:
-	$(PYTHON) scripts/stage_margins.py --router "$(PNR)" --margins $(TECH_DIR)/margins.tcl $(STAGE_DATABASES) $(FINAL_DEF)
+	$(PYTHON) scripts/stage_margins.py --router "$(PNR)" --margins $(TECH_DIR)/margins.tcl --out $(BUILD)/stage_margins \
+	  $(STAGE_DATABASES) $(FINAL_DEF)
 
 rc-correlation:
-	$(PYTHON) scripts/rc_correlation.py --router "$(PNR)" $(ROUTED_DATABASE) $(ROUTED_DEF)
+	$(PYTHON) scripts/rc_correlation.py --router "$(PNR)" --out $(BUILD)/rc_correlation $(ROUTED_DATABASE) $(ROUTED_DEF)
 
 rc-fit:
-	$(PYTHON) scripts/rc_fit.py --layer-rc $(TECH_DIR)/layer_rc.tcl --def $(ROUTED_DEF)
+	$(PYTHON) scripts/rc_fit.py --layer-rc $(TECH_DIR)/layer_rc.tcl --dir $(BUILD)/rc_correlation --def $(ROUTED_DEF)
 
 # Nets across the macro rows by gap, at global route and after detailed route, from the correlation's
 # outputs. It fails where a net of the 500 worst paths is routed globally more than 200 um longer than in

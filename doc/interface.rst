@@ -165,7 +165,7 @@ set clears ``F_ESCAPED``. A write to a command or window register
      - [0] ``START``: writing 1 starts an estimator run. Reads 0.
    * - 0x020
      - ``STATUS``
-     - RO, [9] W1C
+     - RO, [9] and [10] W1C
      - 0x100 in core reset, else 0
      - [0] ``LOCK``. [1] ``EST_BUSY``. [2] ``EST_DONE``: the last run completed. [3] ``SEED_VALID``: the last completed run found a peak. [4] ``NO_PEAK``: the last completed run found none. [5] ``ABORTED``: the last run was aborted. [6] ``SEED_LOADED``: the last load of F came from a seed. [8] ``CORE_RESET``: the core is in reset. [9] ``LOCK_LOST``: ``LOCK`` was lost during a pass since the bit was last cleared (see Loss of lock). Release 1.0 has no bit 9 and reads it as 0. [10] ``F_ESCAPED``: a loop correction took F out of the seed span since the bit was last cleared (see Escape of F). Releases before 1.5 have no bit 10 and read it as 0.
    * - 0x024
@@ -313,9 +313,10 @@ carries F out of the span has run away, and software should start a new
 estimator run. ``F_ESCAPED`` (``STATUS[10]``, release 1.5) records that.
 
 - A loop correction that takes F from inside the span to outside, in a
-  ``clk`` cycle with no F load (``F_MANUAL`` or seed), is an escape. The bit
-  sets at the first rising ``axil_clk`` edge after the ``clk`` edge that
-  follows the update (its set edge).
+  ``clk`` cycle with no F load (``F_MANUAL`` or seed), is an escape. It is
+  judged at the ``clk`` edge that follows the update (the escape's edge), and
+  the bit sets at the first rising ``axil_clk`` edge after that (its set
+  edge).
 - Loads never set the bit, whatever value they load, and a correction in the
   cycle of a load is dropped (see Where requests meet). Corrections that keep
   F outside, or bring it back inside, do not set it either. Two escapes are
@@ -432,10 +433,10 @@ Core reset alone (``rst_n`` low):
   (a waiting window access answers SLVERR);
 - the registers keep their values and stay accessible, except ``LOCK_LOST``
   and ``F_ESCAPED``, which clear and read 0 until a new loss or escape. A loss
-  or escape at the ``clk`` edge at which the core reset takes effect is not
-  reported. ``LOCK`` is 0 when the
-  core leaves reset and cannot rise within a window, so it cannot fall at the
-  edge at which the reset ends;
+  at the ``clk`` edge at which the core reset takes effect, or an escape whose
+  edge (see Escape of F) is that edge, is not reported. ``LOCK`` is 0 when
+  the core leaves reset and cannot rise within a window, so it cannot fall at
+  the edge at which the reset ends;
 - after release the core loads its whole configuration copy from the
   registers before the first group is taken, so traffic resumes with the
   programmed modulation, gains and thresholds without a register write.
@@ -448,10 +449,10 @@ Register reset alone (``axil_rst_n`` low):
   serving finishes there with no response;
 - the tracking path and a running estimator run carry on with the
   configuration they have. F and P are not touched;
-- ``LOCK_LOST`` and ``F_ESCAPED`` clear. Losses and escapes at ``clk`` edges
-  up to the second rising ``clk`` edge at which ``axil_rst_n`` is high are
-  dropped. A later one sets its bit at its set edge, or at the latest one
-  ``axil_clk`` edge after the register domain leaves reset. ``LOCK`` itself is not cleared, so it can read
-  1 at once;
+- ``LOCK_LOST`` and ``F_ESCAPED`` clear. Losses at ``clk`` edges, and
+  escapes whose edges come, up to the second rising ``clk`` edge at which
+  ``axil_rst_n`` is high are dropped. A later one sets its bit at its set
+  edge, or at the latest one ``axil_clk`` edge after the register domain
+  leaves reset. ``LOCK`` itself is not cleared, so it can read 1 at once;
 - after release the core reloads its configuration copy from the registers,
   now at their reset values, so ``LOOP_EN`` reads and acts as 0.

@@ -182,9 +182,9 @@
    assign lock_loss = window_done & lock & ~lock_next;
  
 -  window_end_apart_from_pass_end : assert property (@(posedge clk) disable iff (!rst_n) !(window_done && pass_end));
-+  // The synchronized reset is unknown until cr_reset_sync has sampled the port twice, and so are these
-+  // flags; the property holds once the reset is known, so an unknown reset disables it as a low one does
-+  window_end_apart_from_pass_end : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(window_done && pass_end));
++  // Written as an implication, so that a window end that is still unknown before the first reset (the
++  // synchronizer has no clear, and a four-state run may start with the port high) checks nothing
++  window_end_apart_from_pass_end : assert property (@(posedge clk) disable iff (!rst_n) window_done |-> !pass_end);
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin

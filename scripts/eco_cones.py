@@ -13,6 +13,7 @@ import argparse
 import collections
 import fnmatch
 import hashlib
+import itertools
 import json
 import re
 import sys
@@ -233,38 +234,44 @@ ZERO = np.zeros(WORDS, dtype=np.uint64)
 ONE = ~ZERO
 
 
+def chunk_values(design, compiled, chunk, order=None):
+    order = design.order() if order is None else order
+    values = {}
+    for name, direction in design.ports.items():
+        if direction == "input":
+            base = name.split("[")[0]
+            values[name] = (ONE if HELD[base] else ZERO) if base in HELD else random_words(name, chunk)
+    for name, (master, pins) in design.instances.items():
+        if not design.is_source(name):
+            continue
+        for pin, function in design.cells[master]["outputs"].items():
+            if pin not in pins:
+                continue
+            base = register_name(name)
+            if function == "IQN":
+                values[pins[pin]] = ~random_words(f"{base}/Q", chunk)
+            else:
+                key = f"{base}/Q" if function == "IQ" else f"{base}/{pin}"
+                values[pins[pin]] = random_words(key, chunk)
+    for name in order:
+        master, pins = design.instances[name]
+        for pin, (inputs, code) in compiled[master].items():
+            if pin not in pins:
+                continue
+            scope = {"ZERO": ZERO, "ONE": ONE}
+            for input_pin in inputs:
+                net = pins.get(input_pin)
+                scope[input_pin] = values.get(net, ZERO) if net is not None else ZERO
+            values[pins[pin]] = eval(code, {}, scope)
+    return values
+
+
 def simulate(design, compiled):
     digests = {net: hashlib.blake2b(digest_size=16) for net in set(design.driver) | set(design.loads)}
     ones = collections.Counter()
     order = design.order()
     for chunk in range(CHUNKS):
-        values = {}
-        for name, direction in design.ports.items():
-            if direction == "input":
-                base = name.split("[")[0]
-                values[name] = (ONE if HELD[base] else ZERO) if base in HELD else random_words(name, chunk)
-        for name, (master, pins) in design.instances.items():
-            if not design.is_source(name):
-                continue
-            for pin, function in design.cells[master]["outputs"].items():
-                if pin not in pins:
-                    continue
-                base = register_name(name)
-                if function == "IQN":
-                    values[pins[pin]] = ~random_words(f"{base}/Q", chunk)
-                else:
-                    key = f"{base}/Q" if function == "IQ" else f"{base}/{pin}"
-                    values[pins[pin]] = random_words(key, chunk)
-        for name in order:
-            master, pins = design.instances[name]
-            for pin, (inputs, code) in compiled[master].items():
-                if pin not in pins:
-                    continue
-                scope = {"ZERO": ZERO, "ONE": ONE}
-                for input_pin in inputs:
-                    net = pins.get(input_pin)
-                    scope[input_pin] = values.get(net, ZERO) if net is not None else ZERO
-                values[pins[pin]] = eval(code, {}, scope)
+        values = chunk_values(design, compiled, chunk, order)
         for net, digest in digests.items():
             value = values.get(net, ZERO)
             digest.update(value.tobytes())
@@ -272,6 +279,123 @@ def simulate(design, compiled):
     total = CHUNKS * WORDS * 64
     return {net: digest.hexdigest() for net, digest in digests.items()}, \
         {net: min(ones[net], total - ones[net]) for net in digests}
+
+
+# RECTIFICATION
+# A changed endpoint whose new function only adds ones to the old one (or only removes them) is rebuilt as
+# the old net OR (AND) one or two literals: routed nets or outputs of new registers, either polarity. The
+# candidates come from one chunk of patterns and must then hold on every chunk. Random patterns prove
+# nothing, so sign-off's equivalence of the patched synthesis with the layout decides in the end.
+RECTIFY_POOL = 200
+RECTIFY_TRIPLES = 60
+
+
+def cone_order(design, nets, order):
+    needed, work = set(), list(nets)
+    while work:
+        net = work.pop()
+        source = design.driver.get(net)
+        if source is None or source[0] == "port" or design.is_source(source[0]) or source[0] in needed:
+            continue
+        needed.add(source[0])
+        master, pins = design.instances[source[0]]
+        work.extend(pins[pin] for pin in design.cells[master]["inputs"] if pin in pins)
+    return [name for name in order if name in needed]
+
+
+def count(value):
+    return int(np.bitwise_count(value).sum())
+
+
+def rectify(routed, patched, compiled, changed, routed_ends, new_registers):
+    routed_order, patched_order = routed.order(), patched.order()
+    new_outputs = []
+    for name in new_registers:
+        master, pins = patched.instances[name]
+        new_outputs.extend(pins[pin] for pin in patched.cells[master]["outputs"] if pin in pins)
+
+    def literal_words(routed_now, patched_now):
+        words = {("routed", net): value for net, value in routed_now.items() if net in routed.driver}
+        words.update({("new", net): patched_now[net] for net in new_outputs})
+        return words
+
+    # First pass: the literals that cover every pattern to add (or remove), with the ones they add outside
+    adds, removes = collections.Counter(), collections.Counter()
+    survivors = {key: None for key in changed}
+    extra = {key: collections.Counter() for key in changed}
+    for chunk in range(CHUNKS):
+        routed_now = chunk_values(routed, compiled, chunk, routed_order)
+        patched_now = chunk_values(patched, compiled, chunk, patched_order)
+        words = literal_words(routed_now, patched_now)
+        for key in changed:
+            old = routed_now[routed_ends[key]]
+            new = patched_now[patched_endpoint_net(patched, key)]
+            adds[key] += count(new & ~old)
+            removes[key] += count(old & ~new)
+            if adds[key] and removes[key]:
+                survivors[key] = []
+                continue
+            target, bound = (new & ~old, new) if not removes[key] else (old & ~new, ~new)
+            if survivors[key] is None:
+                survivors[key] = [(literal, positive) for literal in words for positive in (True, False)]
+            kept = []
+            for literal, positive in survivors[key]:
+                word = words[literal] if positive else ~words[literal]
+                if not (target & ~word).any():
+                    kept.append((literal, positive))
+                    extra[key][(literal, positive)] += count(word & ~bound)
+            survivors[key] = kept
+
+    # Second pass: the best literals of each endpoint kept whole, for pairs and triples
+    pools = {}
+    for key in changed:
+        if not survivors[key] or not (adds[key] or removes[key]) or (adds[key] and removes[key]):
+            continue
+        # New registers' outputs stay in the pool, since one of them alone is often far outside the bound
+        ranked = sorted(survivors[key], key=lambda item: (item[0][0] != "new", extra[key][item], item[0], not item[1]))
+        pools[key] = ranked[:RECTIFY_POOL]
+    if not pools:
+        return {}
+    routed_nets = {routed_ends[key] for key in pools} | {net for pool in pools.values()
+                                                         for (kind, net), _ in pool if kind == "routed"}
+    patched_nets = {patched_endpoint_net(patched, key) for key in pools} | set(new_outputs)
+    routed_cone = cone_order(routed, routed_nets, routed_order)
+    patched_cone = cone_order(patched, patched_nets, patched_order)
+    stored = {key: {"old": [], "new": [], "literals": collections.defaultdict(list)} for key in pools}
+    for chunk in range(CHUNKS):
+        routed_now = chunk_values(routed, compiled, chunk, routed_cone)
+        patched_now = chunk_values(patched, compiled, chunk, patched_cone)
+        for key, pool in pools.items():
+            stored[key]["old"].append(routed_now[routed_ends[key]])
+            stored[key]["new"].append(patched_now[patched_endpoint_net(patched, key)])
+            for (kind, net), positive in pool:
+                word = (routed_now if kind == "routed" else patched_now)[net]
+                stored[key]["literals"][((kind, net), positive)].append(word if positive else ~word)
+
+    result = {}
+    for key, pool in pools.items():
+        form = "or" if not removes[key] else "and"
+        old = np.concatenate(stored[key]["old"])
+        new = np.concatenate(stored[key]["new"])
+        bound = new if form == "or" else ~new
+        words = {item: np.concatenate(stored[key]["literals"][item]) for item in pool}
+        outside = {item: word & ~bound for item, word in words.items()}
+        chosen = None
+        for size in (1, 2, 3):
+            for option in itertools.combinations(pool if size < 3 else pool[:RECTIFY_TRIPLES], size):
+                if len({literal for literal, _ in option}) < size:
+                    continue
+                left = outside[option[0]]
+                for item in option[1:]:
+                    left = left & words[item]
+                if not left.any():
+                    chosen = option
+                    break
+            if chosen:
+                break
+        if chosen:
+            result[key] = (form, chosen)
+    return result
 
 
 # ENDPOINTS AND CONES
@@ -296,6 +420,8 @@ def main():
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL, same synthesis")
     parser.add_argument("--out", required=True, help="JSON of the edits")
     parser.add_argument("--tcl", help="the same edits as Tcl lists, for the layout tool")
+    parser.add_argument("--rectify", action="store_true",
+                        help="rebuild a changed endpoint from its old net and one or two literals where that holds")
     parser.add_argument("--inserted", action="append", default=[],
                         help="output ports that the layout adds or rewires (scan_out*), left out of the compare")
     arguments = parser.parse_args()
@@ -336,11 +462,14 @@ def main():
         if patched_values[net] != routed_values[routed_ends[key]]:
             changed.append(key)
 
+    rectified = rectify(routed, patched, compiled, changed, routed_ends, new_registers) if arguments.rectify else {}
+
     # CONES
     copied, net_map = {}, {}
     work = []
     for key in changed:
-        work.append(patched_endpoint_net(patched, key))
+        if key not in rectified:
+            work.append(patched_endpoint_net(patched, key))
     for name in new_registers:
         copied[name] = "register"
         master, pins = patched.instances[name]
@@ -410,7 +539,54 @@ def main():
         name, pin = key
         net = patched_endpoint_net(patched, key)
         routed_name = name if name == "port" else routed.by_register[name]
+        if key in rectified:
+            continue
         reconnects.append({"inst": routed_name, "pin": pin, "net": rename(net_map[net])})
+
+    # Rectified endpoints: the old net and the literals through at most three new gates
+    def routed_reference(net):
+        equal = by_value.get(routed_values[net], []) if routed_rare[net] >= RARE else []
+        return {"routed": sorted(set(equal) | {net})}
+
+    rectified_lines = []
+    for index, (key, (form, option)) in enumerate(sorted(rectified.items())):
+        name, pin = key
+        routed_name = name if name == "port" else routed.by_register[name]
+        unit = name.rpartition(".")[0] if name != "port" else ""
+        stem = f"{unit}.eco_rectify_{index}" if unit else f"eco_rectify_{index}"
+        inputs = []
+        for number, ((kind, net), positive) in enumerate(option):
+            reference = routed_reference(net) if kind == "routed" else rename({"new": net})
+            inverted = positive if form == "and" and len(option) == 1 else not positive
+            if inverted:
+                cells_out.append({"name": f"{stem}_inv_{number}", "master": "sg13g2_inv_1", "kind": "gate",
+                                  "pins": {"A": reference, "Y": {"new": f"{stem}_literal_{number}"}}})
+                reference = {"new": f"{stem}_literal_{number}"}
+            inputs.append(reference)
+        old_reference = routed_reference(routed_ends[key])
+        output = {"new": f"{stem}_out"}
+        term = {"new": f"{stem}_term"}
+        if form == "or" and len(inputs) == 1:
+            gates = [("sg13g2_or2_1", {"A": old_reference, "B": inputs[0], "X": output})]
+        elif form == "or" and len(inputs) == 2:
+            gates = [("sg13g2_a21o_1", {"A1": inputs[0], "A2": inputs[1], "B1": old_reference, "X": output})]
+        elif form == "or":
+            gates = [("sg13g2_and3_1", {"A": inputs[0], "B": inputs[1], "C": inputs[2], "X": term}),
+                     ("sg13g2_or2_1", {"A": old_reference, "B": term, "X": output})]
+        elif len(inputs) == 1:
+            gates = [("sg13g2_and2_1", {"A": old_reference, "B": inputs[0], "X": output})]
+        elif len(inputs) == 2:
+            gates = [("sg13g2_nand2_1", {"A": inputs[0], "B": inputs[1], "Y": term}),
+                     ("sg13g2_and2_1", {"A": old_reference, "B": term, "X": output})]
+        else:
+            gates = [("sg13g2_nand3_1", {"A": inputs[0], "B": inputs[1], "C": inputs[2], "Y": term}),
+                     ("sg13g2_and2_1", {"A": old_reference, "B": term, "X": output})]
+        for number, (master, pins) in enumerate(gates):
+            cells_out.append({"name": f"{stem}_{number}", "master": master, "kind": "gate", "pins": pins})
+        reconnects.append({"inst": routed_name, "pin": pin, "net": output})
+        words = " AND ".join(f"{'' if positive else 'NOT '}{net}" for (kind, net), positive in option)
+        operator = "OR" if form == "or" else "AND NOT"
+        rectified_lines.append(f"{name}/{pin}: old net {routed_ends[key]} {operator} ({words})")
 
     report = {
         "changed_endpoints": [f"{name}/{pin}" for name, pin in changed],
@@ -418,6 +594,7 @@ def main():
         "gates": sum(1 for kind in copied.values() if kind == "gate"),
         "registers": sum(1 for kind in copied.values() if kind == "register"),
         "matched_nets": sum(1 for ref in net_map.values() if "routed" in ref),
+        "rectified": rectified_lines,
     }
     json.dump({"cells": cells_out, "reconnect": reconnects, "report": report}, open(arguments.out, "w"), indent=1)
     if arguments.tcl:
@@ -426,6 +603,8 @@ def main():
         print(f"changed endpoint {line}")
     for line in new_registers:
         print(f"new register {line}")
+    for line in rectified_lines:
+        print(f"rectified endpoint {line}")
     print(f"copied {report['gates']} gates and {report['registers']} registers, "
           f"{report['matched_nets']} cone inputs taken from the routed netlist")
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds every result from the checkout, runs the sign-off command and the project's own checks.
+# Rebuilds every result from the checkout, runs the sign-off command and the project's own checks, for release
+# 1.4 and then for release 1.5, its metal-only ECO.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -66,6 +67,49 @@ step lef-pins-selftest make lef-pins-selftest
 # Power takes the nominal extraction that the margin step leaves behind
 step idle-power make idle-power POWER_SPEF=build/stage_margins/final_nominal.spef
 step breakdown make breakdown
+
+# RELEASE 1.5
+# The metal-only ECO of eco/release_1_5.patch on the 1.4 database, in build/release_1_5. A failed build stops
+# this part alone. Lockstep against 1.1 is left out, because 1.5 reads ID and STATUS differently on purpose.
+# The self-tests whose bad inputs are fixed files (cells, release proofs, spare mapping) run in the 1.4 part
+# alone.
+before=$failed
+step 1.5-build make release-1-5
+if [ "$failed" -eq "$before" ]; then
+  step 1.5-signoff signoff run signoff/siaya_cr_1_5.toml -j 6 ${RELEASE:+--release}
+  step 1.5-equiv-release make release-1-5-equiv-release
+  step 1.5-cells make release-1-5-cells
+  step 1.5-equivalence make release-1-5-equivalence
+  step 1.5-floorplan make release-1-5-floorplan
+  step 1.5-reset-paths make release-1-5-reset-paths
+  step 1.5-clocks make release-1-5-clocks
+  step 1.5-scan-shift make release-1-5-scan-shift
+  step 1.5-reset-x make release-1-5-reset-x
+  step 1.5-bench-sim make release-1-5-bench-sim
+  step 1.5-rc-correlation make release-1-5-rc-correlation
+  step 1.5-guides-selftest make release-1-5-guides-selftest
+  step 1.5-gap-crossings make release-1-5-gap-crossings
+  step 1.5-gap-crossings-selftest make release-1-5-gap-crossings-selftest
+  step 1.5-spare-reach make release-1-5-spare-reach
+  step 1.5-spare-reach-selftest make release-1-5-spare-reach-selftest
+  step 1.5-spares make release-1-5-spares
+  step 1.5-spares-selftest make release-1-5-spares-selftest
+  step 1.5-stage-margins make release-1-5-stage-margins
+  step 1.5-worst-paths make release-1-5-worst-paths
+  step 1.5-pictures make release-1-5-pictures
+  step 1.5-handoff-check make release-1-5-handoff-check
+  step 1.5-lib-arcs make release-1-5-lib-arcs
+  step 1.5-handoff-selftest make release-1-5-handoff-selftest
+  step 1.5-lef-pins make release-1-5-lef-pins
+  step 1.5-lef-pins-selftest make release-1-5-lef-pins-selftest
+  step 1.5-masks make release-1-5-masks
+  step 1.5-masks-selftest make release-1-5-masks-selftest
+  # Power takes the nominal extraction of the margin step, as for 1.4
+  step 1.5-idle-power make release-1-5-idle-power
+  step 1.5-breakdown make release-1-5-breakdown
+else
+  echo "release 1.5 was not built: its sign-off and checks did not run"
+fi
 
 for name in "${failures[@]}"; do echo "failed: $name"; done
 echo "$passed passed, $failed failed"
