@@ -236,7 +236,7 @@ RELEASE_1_5_MAKE = $(if $(strip $(RELEASE_1_5_RTL)),,$(error no RTL files in $(R
   release-1-5-spares-selftest release-1-5-stage-margins release-1-5-worst-paths release-1-5-pictures \
   release-1-5-handoff-check release-1-5-handoff-selftest release-1-5-lib-arcs release-1-5-lef-pins \
   release-1-5-lef-pins-selftest release-1-5-idle-power release-1-5-breakdown release-1-5-bench-sim \
-  release-1-5-masks release-1-5-masks-selftest
+  release-1-5-masks release-1-5-masks-selftest release-1-5-lockstep
 
 # Views and pictures of an earlier database go first, because the second make takes the layout files as old
 # and would keep them. A refused or failed stage leaves neither database nor views.
@@ -423,6 +423,15 @@ release-1-5-idle-power: $(RELEASE_1_5_LAYOUT)
 
 release-1-5-breakdown: $(RELEASE_1_5_LAYOUT)
 	$(RELEASE_1_5_MAKE) breakdown
+
+# LOCKSTEP AGAINST 1.4
+# The 1.5 RTL beside the 1.4 RTL (commit 9f3cd0b) in every bench run of the patched copy, compared at every
+# output after each clock edge. The two read data bits that 1.5 changes on purpose (8, for ID version 3, and
+# 10, for STATUS[10]) are left out of the compare in every cycle. It takes about half an hour and is run by
+# hand, outside make signoff.
+release-1-5-lockstep: $(RELEASE_1_5_SRC)/design.json
+	LOCKSTEP_RELEASE=9f3cd0b LOCKSTEP_TREE=$(RELEASE_1_5_SRC) LOCKSTEP_DIR=$(RELEASE_1_5_DIR)/lockstep \
+	  LOCKSTEP_PLUSARGS=+lockstep_rdata_mask=500 scripts/lockstep.sh
 
 release-1-5-bench-sim: $(RELEASE_1_5_SRC)/design.json
 	$(MAKE) --no-print-directory bench-sim BENCH_SOURCES=$(RELEASE_1_5_SRC) BENCH_SIM_DIR=$(RELEASE_1_5_DIR)/bench_sim

@@ -33,6 +33,8 @@ signoff_step() {
 }
 
 step model python3 -m pytest -q model
+# Release 1.5 stands as a patch of these sources: it must apply, and its model tests pass
+step release-1-5-patch bash -c 'make eco-source ECO_PATCH=eco/release_1_5.patch ECO_DIR=build/ci_release_1_5 && python3 -m pytest -q build/ci_release_1_5/src/model'
 # Every RTL file changed since release 1.1 against its 1.1 version
 step equiv-release scripts/equiv_release.sh
 step function signoff_step signoff/siaya_cr.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage

@@ -14,7 +14,7 @@ from spare_reach import MACRO_PREFIX, SPARE_NAME, InputError, classify, plain, r
 
 STDCELL_LEF = "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
 SRAM_LEFS = "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef"
-CHANGE_KINDS = ("spare", "rewired", "rerouted", "clock", "opened")
+CHANGE_KINDS = ("spare", "stand-in", "rewired", "rerouted", "clock", "opened")
 ROUTE_STARTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 
 BACKGROUND = (16, 16, 24)

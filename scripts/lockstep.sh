@@ -14,7 +14,8 @@ failed=0
 if [ -n "${LOCKSTEP_RUNS:-}" ]; then
   runs=$LOCKSTEP_RUNS
 else
-  runs=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))') || runs=""
+  runs=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+    "$tree/design.json") || runs=""
 fi
 run_count=$(echo $runs | wc -w)
 cannot_run() {
@@ -30,7 +31,8 @@ command -v verilator > /dev/null || cannot_run "verilator is not on PATH"
 # SOURCES
 rm -rf "$work/prev" "$work/next" "$work/obj" "$work/logs" "$work/lockstep.f"
 mkdir -p "$work/logs"
-python3 scripts/lockstep_rtl.py --commit "$release" --tree "$tree" --out "$work" || cannot_run "the two RTL copies could not be made"
+python3 scripts/lockstep_rtl.py --commit "$release" --tree "$tree" --file-list "$tree/tb/sim.f" --out "$work" \
+  || cannot_run "the two RTL copies could not be made"
 
 # BUILD
 start=$(date +%s)
@@ -46,7 +48,7 @@ for plusarg in $runs; do
   name=${plusarg#+test=}
   log=$work/logs/${name//,/_}.log
   start=$(date +%s%N)
-  "$work/obj/$top" $plusarg > "$log" 2>&1
+  "$work/obj/$top" $plusarg ${LOCKSTEP_PLUSARGS:-} > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   bench=$(grep -Em 1 '^BENCH (PASS|FAIL)' "$log")

@@ -53,6 +53,9 @@ def tree_sources(tree):
     design = json.loads(design_file.read_text())
     sources = []
     for path in design['files']:
+        # A patched copy names its files from the project's root
+        if tree != Path('.') and path.startswith(f'{tree}/'):
+            path = path[len(f'{tree}/'):]
         source = tree / path
         if not source.is_file():
             fail(f'{source} is missing')
@@ -126,6 +129,9 @@ def main():
             continue
         if entry.endswith('siaya_cr_tb.sv'):
             lines.append(str(wrapper))
+        # A patched tree brings its own bench and models
+        if entry and entry[0] not in '-+$/' and (tree / entry).is_file():
+            line = str(tree / entry)
         lines.append(line)
     if str(wrapper) not in lines:
         fail(f'no bench line in {args.file_list}')

@@ -85,10 +85,15 @@ module siaya_cr
   longint differences;
   real    sample_delay_ns;
 
+  // Read data bits that the current release changes on purpose, from +lockstep_rdata_mask=HEX
+  logic [31:0] rdata_mask;
+
   initial begin
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     sample_delay_ns = period_ns / 4.0;
+    if (!$value$plusargs("lockstep_rdata_mask=%h", rdata_mask)) rdata_mask = '0;
+    if (rdata_mask != '0) $display("LOCKSTEP: s_axil_rdata bits %h left out of the compare", rdata_mask);
   end
 
   function automatic void compare_output(input string point, input string name,
@@ -97,7 +102,7 @@ module siaya_cr
     if (next_value !== prev_value) begin
       differences++;
       if (differences <= PRINT_LIMIT)
-        $display("LOCKSTEP DIFF %0.3f ns %s %s: current %0h, release 1.1 %0h",
+        $display("LOCKSTEP DIFF %0.3f ns %s %s: current %0h, earlier release %0h",
                  $realtime, point, name, next_value, prev_value);
     end
   endfunction
@@ -111,7 +116,7 @@ module siaya_cr
     compare_output(point, "s_axil_bresp", s_axil_bresp, prev_s_axil_bresp);
     compare_output(point, "s_axil_bvalid", s_axil_bvalid, prev_s_axil_bvalid);
     compare_output(point, "s_axil_arready", s_axil_arready, prev_s_axil_arready);
-    compare_output(point, "s_axil_rdata", s_axil_rdata, prev_s_axil_rdata);
+    compare_output(point, "s_axil_rdata", s_axil_rdata & ~rdata_mask, prev_s_axil_rdata & ~rdata_mask);
     compare_output(point, "s_axil_rresp", s_axil_rresp, prev_s_axil_rresp);
     compare_output(point, "s_axil_rvalid", s_axil_rvalid, prev_s_axil_rvalid);
     compare_output(point, "scan_out", scan_out, prev_scan_out);
