@@ -236,7 +236,8 @@ RELEASE_1_5_MAKE = $(if $(strip $(RELEASE_1_5_RTL)),,$(error no RTL files in $(R
   release-1-5-spares-selftest release-1-5-stage-margins release-1-5-worst-paths release-1-5-pictures \
   release-1-5-handoff-check release-1-5-handoff-selftest release-1-5-lib-arcs release-1-5-lef-pins \
   release-1-5-lef-pins-selftest release-1-5-idle-power release-1-5-breakdown release-1-5-bench-sim \
-  release-1-5-masks release-1-5-masks-selftest release-1-5-lockstep
+  release-1-5-masks release-1-5-masks-selftest release-1-5-lockstep release-1-5-extra-rules \
+  release-1-5-trial-fill
 
 # Views and pictures of an earlier database go first, because the second make takes the layout files as old
 # and would keep them. A refused or failed stage leaves neither database nor views.
@@ -385,6 +386,18 @@ release-1-5-masks-selftest: $(RELEASE_1_5_LAYOUT)
 	else \
 	    echo "masks-selftest: FAIL, the check ended with $$status without $$changed allowed"; exit 1; \
 	fi
+
+# EXTRA RULES AND TRIAL FILL
+# The kit's extra rules and a trial fill with its density rules on the 1.5 GDS, each a sign-off run of its own
+# with --only drc. The extra rules take about 40 minutes on one core.
+release-1-5-extra-rules: $(RELEASE_1_5_LAYOUT)
+	$(SIGNOFF) run signoff/siaya_cr_1_5_extra.toml -j 6 --only drc --out $(RELEASE_1_5_DIR)/signoff_extra
+
+release-1-5-trial-fill: $(RELEASE_1_5_LAYOUT)
+	@mkdir -p $(RELEASE_1_5_DIR)/fill
+	$(KLAYOUT_PYTHON) scripts/trial_fill.py $(RELEASE_1_5_PNR_DIR)/final.gds $(RELEASE_1_5_DIR)/fill/siaya_cr_filled.gds \
+	  | tee $(RELEASE_1_5_DIR)/fill/trial_fill.log
+	$(SIGNOFF) run signoff/siaya_cr_1_5_fill.toml -j 6 --only drc --out $(RELEASE_1_5_DIR)/signoff_fill
 
 # HAND-OFF VIEWS
 release-1-5-handoff-check: $(RELEASE_1_5_LAYOUT)
