@@ -16,3 +16,20 @@ siaya_cr,setup_slack_ns,0.996776
 siaya_cr,synth_cells,35450
 siaya_cr,timed_endpoints,14754
 siaya_cr,wire_length_um,1.80098e+06
+siaya_cr-1-5,bench_idle_from_ns,80896
+siaya_cr-1-5,bench_idle_to_ns,130894
+siaya_cr-1-5,bench_spectrum_cycles,2960
+siaya_cr-1-5,bench_symbol_rate_msps,480.02
+siaya_cr-1-5,cell_area_um2,547684
+siaya_cr-1-5,core_area_um2,2.07372e+06
+siaya_cr-1-5,die_area_um2,2.13789e+06
+siaya_cr-1-5,excepted_endpoints,24
+siaya_cr-1-5,exceptions,8
+siaya_cr-1-5,hold_slack_ns,0.086692
+siaya_cr-1-5,max_delays_ns,24.999
+siaya_cr-1-5,period_ns,8.333
+siaya_cr-1-5,power_mw,32.2269
+siaya_cr-1-5,setup_slack_ns,0.995856
+siaya_cr-1-5,synth_cells,35520
+siaya_cr-1-5,timed_endpoints,14764
+siaya_cr-1-5,wire_length_um,1.81182e+06
