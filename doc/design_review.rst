@@ -16,7 +16,10 @@ reviewer who had no part in it, after the trial layouts on the 1.2 netlist and
 before the layout of the release. Rows R52 to R68 come from a review of the
 spare cells and the metal-only ECO stage of release 1.4 (plan.rst, Release
 1.4), made by a reviewer who had no part in them, on the trial layouts of the
-1.3 netlist and before the layout of the release. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
+1.3 netlist and before the layout of the release. Rows R69 to R80 come from
+a review of the release 1.5 patch and its layout plan (plan.rst, Release 1.5),
+made by a reviewer who had no part in them, after a dry run of the cone and
+mapping steps and before the layout runs. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
 (``tb/siaya_cr_tb.sv``, selected by ``+test=NAME``) or the flow step that covers
 the row.
 
@@ -589,6 +592,98 @@ the row.
      - medium
      - Trial sign-off of the layouts before the release, then the release.
      - runs r24b, r24, r25
+   * - R69
+     - The 1.5 cone, copied whole, maps to 70 gates, 54 in the register block,
+       where 24 NAND2, 10 NOR2 and 5 INV lie within reach in x plus y (the
+       plan had counted straight-line distance). A model of the stage's spare
+       choice, which repeats all 45 choices of r25, refuses it for 4 NAND2,
+       and mapper weights do not help.
+     - high
+     - The cone finder rebuilds a changed endpoint as its old net OR a term
+       of routed nets where that holds (``--rectify``): 34 mapped gates, 18 in
+       the register block. The plan's counts are corrected.
+     - ``make release-1-5`` (run r28); equivalence by sign-off and ``make
+       release-1-5-equivalence``
+   * - R70
+     - The copied read cones open the hold cells of ``rdata[8]`` and
+       ``rdata[10]`` and rebuild their D through six or seven drive-1 levels
+       from ``clk`` sources, against +2.99 ns setup and +0.15 ns hold at 1.4.
+     - medium
+     - The rebuilt form keeps the old D nets and their hold cells, and adds
+       ``axil_clk`` terms only. The stage's hold margin on the new paths
+       stays as at 1.4.
+     - stage reports of run r28; sign-off timing of run r28
+   * - R71
+     - The pending rows are named ``siaya_cr``, which the 1.5 configuration's
+       name does not match, so a whole 1.5 run fails on the area and cell
+       goals instead of staying open.
+     - high
+     - Rows ``siaya_cr-1-5:goals:*`` in ``tb/pending``. The plan says that the
+       release bars fail on them.
+     - whole 1.5 sign-off (run r28)
+   * - R72
+     - ``runs/signoff.csv`` holds no rows for ``siaya_cr-1-5``, so the record
+       check cannot run.
+     - medium
+     - The first whole 1.5 run records its figures.
+     - run r28 (``--record``), then the clean run
+   * - R73
+     - The ``f_escaped`` run missed three wrong designs: a correction in the
+       cycle of an F load counted as an escape, a clear that wins over an
+       escape at the same edge, and ``STATUS[10]`` read without the core reset
+       mask.
+     - medium
+     - The run gains a load of an outside value while groups flow, an escape
+       on a clear edge, and a read at the first ``axil_clk`` edge of a core
+       reset.
+     - ``+test=f_escaped`` on the three wrong designs (run r28)
+   * - R74
+     - The bench that signs off 1.5 is the patched copy, which no lock holds.
+     - medium
+     - The plan and the hand-off name that bench. The lock covers 1.4's.
+     - plan, Release 1.5; integration.rst
+   * - R75
+     - interface.rst dropped escapes up to the second ``clk`` edge with
+       ``axil_rst_n`` high, while an update at that edge flips the toggle one
+       edge later and is reported.
+     - low
+     - An escape is judged at the edge after its update (its edge), and the
+       reset rules speak of that edge.
+     - interface.rst; ``+test=f_escaped``
+   * - R76
+     - The register map still gave ``STATUS`` as ``RO, [9] W1C``.
+     - low
+     - ``RO, [9] and [10] W1C``.
+     - interface.rst
+   * - R77
+     - The toggle flop's spare moves its clock pin from the tracking gate's
+       branch to a free ``clk`` leaf (about 5 µW by the library).
+     - low
+     - Kept, since the toggle must see escapes whatever the gate does. The
+       hand-off lists the moved clock pin.
+     - ``make release-1-5-idle-power`` (run r28); integration.rst
+   * - R78
+     - The mended assertion would also be silent on an unknown reset later in
+       a run.
+     - low
+     - Listed. The kept form (``disable iff (!rst_n)``, failing only on
+       flags known to be high) is silent on unknown flags at any time, not
+       only before the first reset. No check of the synchronized resets
+       themselves was added.
+     - four-state bench runs (``make release-1-5-bench-sim``)
+   * - R79
+     - Nothing measured which masks the ECO changes.
+     - medium
+     - ``make release-1-5-masks``: per-layer XOR against 1.4, failing on any
+       layer outside Metal1 to Metal5 and Via1 to Via4; its self-test allows
+       one layer fewer. The hand-off lists the masks.
+     - run r28; integration.rst
+   * - R80
+     - The release proofs named a lockstep against 1.4 that nothing ran.
+     - low
+     - ``make release-1-5-lockstep``: 1.5 beside 1.4 in every bench run, with
+       read data bits 8 and 10 left out of the compare.
+     - run r28
 
 Two further cases of the second review did not hold. In the first, the
 estimator's root gate was thought to stop a run's clock once valid ended, so

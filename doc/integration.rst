@@ -662,3 +662,59 @@ database of the release:
 A trial on release 1.4 (runs/r25_eco_metal.rst) added a sticky status bit
 through 45 spares in this way, and a patch needing 16 ``axil_clk`` flops in
 the register block was refused.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the status bit ``F_ESCAPED`` (``STATUS[10]``)
+and ``ID`` version 3, made by a metal-only ECO on the 1.4 routed database
+(plan.rst, Release 1.5; run r28). It drops into the chip in place of 1.4 with
+the base layers of 1.4. Figures are from run r28.
+
+What does not change:
+
+- the base layers: every instance of 1.4 keeps its cell, place and
+  orientation, fill included, and sign-off's ``[frozen]`` check holds the
+  base layers, pins and outline against 1.4's DEF. The per-layer XOR of the
+  GDS against 1.4's (``make release-1-5-masks``) finds changes on Metal2 to
+  Metal5 and Via1 to Via4 only. Activ, GatPoly, Cont, Metal1, TopVia1 and
+  TopMetal1 are equal, so the chip needs those eight masks again and no other;
+- the LEF: outline, pins and straps (``make lef-pins``, 328 of 328 shapes);
+- the port behaviour, apart from the two read data bits below, and the clock
+  and reset ports with their rules, the modes and the port budgets;
+- the supplies and the IR-drop shares: the static drop is 0.065% on the worse
+  rail (0.78 mV), as at 1.4.
+
+What changes:
+
+- The register map. ``ID`` reads 0x4352_0304 (version 3). ``STATUS[10]`` is
+  ``F_ESCAPED``, set when a loop correction takes F out of the seed span and
+  cleared by writing 1 to it with ``wstrb[1]`` set, as ``LOCK_LOST`` is
+  (interface.rst, Escape of F). Software that polls ``STATUS`` should start a
+  new estimator run when it reads the bit set.
+- The netlist, SPEF and timing views, which ``make release-1-5`` writes into
+  ``build/release_1_5/handoff``. ``make release-1-5-lib-arcs`` against 1.4 at
+  the slow corner: no arc or pin is added or removed, the port arcs move by
+  14 ps at most (the ``s_axil_wstrb`` setup and hold, which now also load the
+  new clear term), the minimum period of ``axil_clk`` rises from 6.676 to
+  6.735 ns and that of ``clk`` from 7.585 to 7.634 ns. A top should read the
+  1.5 views, but needs no new budget.
+- Power. Sign-off's ``power_mw`` is 32.23 mW, as at 1.4 (32.22 mW). The
+  workload standard-cell power is 38.155 mW and idle is 3.21% of it (1.4:
+  38.146 mW and 3.19%). The new toggle flop sits on a free ``clk`` leaf
+  (``clknet_leaf_11_clk``), which its spare was moved to from the tracking
+  gate's branch.
+- Spare cells. 42 of the 795 spares now carry logic: the five registers, 34
+  gates, two delay cells and a fanout buffer. ``siaya_cr_spares.txt`` of
+  1.5 gives each spare's state. After 1.5 the register block's six clusters
+  hold no free inverter, so a later change there takes a NAND2 or NOR2 with
+  joined inputs instead, and 14 NAND2, 5 NOR2, 2 O21AI and 10 ``axil_clk``
+  flops remain there.
+- Test. Five spare flops now capture live data and stay in their chains
+  (8 chains of 370 or 371 flops, unchanged), so a pattern set generated for
+  1.4 must be generated again.
+- Fill. The chip's metal fill over the block must be redone on the eight
+  changed layers.
+
+The bench that signs off 1.5 is the patched copy of the 1.4 testbench
+(``eco/release_1_5.patch``), since the locked bench checks 1.4's ``ID``.

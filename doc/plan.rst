@@ -1343,3 +1343,93 @@ checks of ``make signoff``, and CI runs the reach check on the placed design.
 ``make handoff`` writes the spare list (instance, type, place) from the final
 database. The stage itself is tried on a patch of its own under ``eco/`` and
 must refuse the patch made to need more flops than lie within reach.
+
+Release 1.5: F_ESCAPED by a metal-only ECO
+------------------------------------------
+
+Release 1.5 adds the sticky status bit ``F_ESCAPED`` (``STATUS[10]``,
+interface.rst, Escape of F) and raises ``ID[15:8]`` to 3. The change is made
+in metal and vias alone, through the spare cells of release 1.4, on the 1.4
+routed database. The base layers, pins, outline and every instance of 1.4
+stay as they are. The sources on main stay those of 1.4, and the change stands
+as ``eco/release_1_5.patch`` (RTL, model, testbench and ``design.json``), so
+that ``tb/`` and ``tests/cases/`` keep equal to the locked copies.
+
+The patch
+~~~~~~~~~
+
+- ``F_ESCAPED`` as the trial patch gives it (``eco/README.rst``): the flag is
+  judged one ``clk`` cycle after the update, from F and two registered flags
+  in ``cr_loop``, and crosses to the register block by a toggle as
+  ``LOCK_LOST`` does. Five new registers: three on ``clk`` and two on
+  ``axil_clk``.
+- ``ID`` version 3.
+- The ``cr_lock`` assertion ``window_end_apart_from_pass_end`` fails only on
+  flags known to be high. In four-state runs it failed at the first ``clk``
+  edge, and in the gate bench at the second. The cause is the reset
+  synchronizer, which has no clear: its output is unknown until it has
+  sampled the port twice, and a run may also start with the port high, so
+  the lock flags stay unknown until the first reset. ``disable iff (!rst_n)``
+  does not disable on an unknown reset, and the AND of two unknown flags
+  failed. The netlist of 1.4's sources with this change alone is byte for
+  byte the 1.4 netlist (run r28a), and the assertion still fires on a copy
+  whose pass end meets a window end.
+- The testbench gains the run ``f_escaped``, and its ``ID`` expectation moves
+  to version 3. Every 1.4 run stays in with its checks.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make release-1-5`` runs the metal-only stage into ``build/release_1_5``
+and writes the hand-off views there. The cones come from the patched
+synthesis as for the trial, with one addition. Two read data flops change
+(``s_axil_rdata[8]`` for ``ID`` and ``[10]`` for the new bit), and synthesis
+builds their read multiplexers afresh, so no inner net matches a routed one
+and the copied cones came to 36 gates, 70 once mapped, 54 of them in the
+register block. The spares within reach there (300 µm, measured as the stage
+does, in x plus y) are 24 NAND2, 10 NOR2 and 5 INV, and the stage would have
+refused the cone. The cone finder now tries, for a changed endpoint whose new
+function only adds ones to the old one, the old net OR an AND of up to three
+literals (routed nets or new registers' outputs, either polarity). The
+candidates come from random patterns and must hold on all 1,048,576 of them.
+Random patterns prove nothing, so the equivalence of the patched synthesis
+with the 1.5 layout decides (sign-off's ``equiv`` and ``make
+release-1-5-equivalence``).
+
+- ``ID`` bit 8: ``rdata[8]`` takes the old D OR (``net2177`` AND
+  ``u_regs._0400_``). ``net2177`` is the ``ID`` address decode of 1.4 (equal
+  to ``read_word`` = 0 on the patterns), and the search chose the second net.
+  So the ``ID`` change is made through spare gates on nets that the register
+  block already routes, and not through a tie: synthesis folded the ``ID``
+  constant into the read multiplexer, so no tie drives it.
+- ``STATUS[10]``: the old D OR (``f_escaped`` AND ``net2125`` AND
+  ``u_regs._0148_``), where ``net2125`` lies inside the ``STATUS`` address
+  decode.
+- The old D nets keep their hold cells, and no gate of 1.4 is opened.
+
+The cone is then 16 gates and 5 registers, 34 gates once mapped (18 in the
+register block).
+
+Sign-off of 1.5
+~~~~~~~~~~~~~~~
+
+``signoff/siaya_cr_1_5.toml`` holds the same locked limits and the own goals
+of 1.4 (area, cells, ``power_mw``), a ``[frozen]`` section against the 1.4
+final DEF that keeps base layers, pins and outline, and goals of 0 on cells
+added, moved and resized. Its design is the patched copy, so the function
+group runs on the 1.5 RTL and bench: the bench, both netlists (the patched
+synthesis and the 1.5 routed netlist), coverage and mutants. The area and
+cell goals stay open as at 1.4, under their own pending rows, and the release
+bars therefore fail on them.
+
+The locked testbench checks release 1.4's ``ID``, so the bench that signs off
+1.5 is the patched copy in ``build/release_1_5/src/tb``, which no lock holds.
+The hand-off names it.
+
+The own checks of 1.4 run on the 1.5 database with ``make release-1-5-*``
+targets, in the release folder. Release proofs against 1.1 apply to the files
+that the patch leaves alone and to ``cr_lock.sv``. ``make
+release-1-5-lockstep`` runs the 1.5 RTL beside 1.4's in every bench run with
+read data bits 8 and 10 left out of the compare. ``make release-1-5-masks``
+fails where a layer other than Metal1 to Metal5 and Via1 to Via4 differs from
+1.4's GDS, and lists the masks that do.
