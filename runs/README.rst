@@ -427,6 +427,36 @@ stage that measures them.
      - none
      - 0
      - 547,684 µm², 40,626 cells
+   * - r28a
+     - synthesis of the 1.4 sources with the mended ``cr_lock`` assertion
+       alone: the netlist is byte for byte 1.4's
+     - 0e196d6
+     -
+     -
+     -
+     -
+     -
+     - 35,520 cells (synthesis)
+   * - r28b
+     - cone and mapping of the 1.5 patch without rebuilt endpoints: 70
+       mapped gates, refused by the review's model of the stage (no layout)
+     - 81c4006
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r28
+     - release 1.5 by the metal-only stage on r24 (42 spares, 95 nets), whole
+       sign-off: SIGNOFF OPEN on the area and cell goals, 29 passed
+     - 0d456f8
+     - +0.996
+     - 0
+     - +0.087 (fast)
+     - none
+     - 0
+     - 547,684 µm², 40,626 cells
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
@@ -451,12 +481,15 @@ density rules) and ``r13_release.rst`` (release 1.1 from a clean checkout),
 sign-off) and ``r22_clean.rst`` (release 1.3 from a clean checkout, its
 release bars, and r23, the final commit from a clean checkout),
 ``r24_spares.rst`` (the spare cells and the layout of release 1.4),
-``r25_eco_metal.rst`` (the trial of the metal-only ECO stage) and
-``r26_clean.rst`` (release 1.4 from a clean checkout). The placement pictures
+``r25_eco_metal.rst`` (the trial of the metal-only ECO stage),
+``r26_clean.rst`` (release 1.4 from a clean checkout) and
+``r28_release_1_5.rst`` (release 1.5, its four-state fix, review, ECO,
+sign-off and checks, and r29, both releases from a clean checkout). The placement pictures
 are ``r01_place.png`` and ``r06_place.png``, and the routed block is
 ``r08_routed.png`` (release 1.0), ``r11_routed.png`` (release 1.1),
 ``r17_routed.png`` and ``r19_routed.png`` (release 1.2 before and after run
 r19) and ``r21_routed.png`` (release 1.3) and ``r24_routed.png`` (release
-1.4), with the spare map ``r24_spare_map.png`` and the trial ECO
-``r25_eco_metal.png``. ``signoff.csv`` holds the figures of the last whole
+1.4) and ``r28_routed.png`` (release 1.5), with the spare map
+``r24_spare_map.png``, the trial ECO ``r25_eco_metal.png`` and the nets of
+the 1.5 ECO ``r28_eco_metal.png``. ``signoff.csv`` holds the figures of the last whole
 sign-off run, which its record check compares.
