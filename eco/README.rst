@@ -9,9 +9,22 @@ copy and synthesizes the copy with the release settings, and
 Release 1.1 was made this way from ``lock_lost.patch`` (commit 8525cf3 folded
 it into the sources).
 
-The two patches below are trials for the metal-only ECO stage of release 1.4.
-Neither belongs to a release. The RTL, model and locked testbench on main stay
-as they are.
+release_1_5.patch
+-----------------
+
+Release 1.5 (plan.rst, Release 1.5). It carries ``F_ESCAPED`` as
+``f_escaped.patch`` below specifies it, raises ``ID[15:8]`` to 3, gives
+``cr_lock``'s assertion a form that four-state runs pass before the first
+reset, and replaces the trial's ``f_escaped`` testbench run with one written
+from interface.rst against the bench's own model of the loop. ``make
+release-1-5`` makes it in metal and vias on the 1.4 database (run r28). The
+RTL, model and locked testbench on main stay those of 1.4.
+
+Trials
+------
+
+The patches below are trials for the metal-only ECO stage of release 1.4.
+Neither belongs to a release.
 
 f_escaped.patch
 ---------------
