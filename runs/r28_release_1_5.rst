@@ -120,7 +120,61 @@ with ``--record`` (the first run of the configuration), took 1,245 s:
 
 Cells added, moved and resized against 1.4 are 0, 0 and 0. Sign-off counts 2
 cells removed (spare ties left without loads, which keep their places) and 99
-nets routed again. An earlier run of the layout groups alone
+nets routed again. Setup and hold by mode and corner, sign-off's extracted timing, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 13 13 13 13
+
+   * - mode
+     - corner
+     - setup 1.4
+     - setup 1.5
+     - hold 1.4
+     - hold 1.5
+   * - func
+     - slow, 1.08 V, 125 C
+     - +0.997
+     - +0.996
+     - +0.311
+     - +0.311
+   * - func
+     - typical, 1.2 V, 25 C
+     - +2.760
+     - +2.760
+     - +0.199
+     - +0.199
+   * - func
+     - fast, 1.32 V, −40 C
+     - +3.099
+     - +3.099
+     - +0.103
+     - +0.087
+   * - shift
+     - slow
+     - +5.604
+     - +5.599
+     - +0.311
+     - +0.311
+   * - shift
+     - typical
+     - +6.463
+     - +6.460
+     - +0.199
+     - +0.199
+   * - shift
+     - fast
+     - +6.945
+     - +6.944
+     - +0.103
+     - +0.087
+
+The fast hold of 1.5 is the new path from ``f_escape_toggle`` (``clk``) through
+an XNOR2 and a NAND2 spare to ``f_escaped`` (``axil_clk``). ``make
+release-1-5-reset-x`` passed on the 1.5 routed netlist, and ``make xcheck``
+on the 1.5 synthesis netlist too.
+
+An earlier run of the layout groups alone
 (``--only logic,timing,layout,decks``, on the first form of the patch, whose
 layout is the same DEF) gave the same timing.
 
