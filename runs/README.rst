@@ -457,6 +457,16 @@ stage that measures them.
      - none
      - 0
      - 547,684 µm², 40,626 cells
+   * - r29
+     - ``make signoff`` from a clean checkout: 1.4 and 1.5 rebuilt to the same
+       DEFs, both SIGNOFF OPEN on the goals, 60 steps passed
+     - 0d456f8
+     - +0.996
+     - 0
+     - +0.087 (fast)
+     - none
+     - 0
+     - 547,684 µm², 40,626 cells
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
