@@ -467,13 +467,13 @@ stage, wrote the views of both and signed both off. Both DEFs are byte for
 byte those of runs r24 and r28.
 
 - 1.4: ``SIGNOFF OPEN siaya_cr (not signed off): 29 passed; open: goals``, and
-  all 29 own steps passed, with idle power 3.19% of 38.146 mW.
+  all 29 of its steps passed, with idle power 3.19% of 38.146 mW.
 - 1.5: ``SIGNOFF OPEN siaya_cr-1-5 (not signed off): 30 passed; open: goals``,
   the record check passing against r28's rows, and the 1.5 steps as below.
 
 The run took 165 minutes and ended ``60 passed, 0 failed``: the build, the
-sign-off command and 28 own steps of 1.4, and the build, the sign-off command
-and 30 own steps of 1.5 (``1.5-signoff`` 948 s, ``1.5-idle-power`` 3,009 s,
+sign-off command and 27 own steps of 1.4, and the build, the sign-off command
+and 29 own steps of 1.5 (``1.5-signoff`` 948 s, ``1.5-idle-power`` 3,009 s,
 3.21% of 38.155 mW). Every 1.5 figure above repeats: skew 0.243 ns and
 insertion 1.617 ns, RC correlation mean −0.25% and worst −4.43%, no stage
 margin failing, only Metal2 to Metal5 and Via1 to Via4 changed.
