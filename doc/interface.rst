@@ -98,7 +98,7 @@ from the fifth edge after the last of them, and the next lock window starts
 empty. ``ABORT_GAP`` = 0 keeps the flag and the window through any gap. A new
 ``ABORT_GAP`` that reaches the core during a gap applies to the count of idle
 edges so far, which stops at the old ``G``: the clear comes when that count
-reaches the new ``G``, and not in that gap if the count is already past it.
+reaches the new ``G``, and not in that gap if the count has already reached it.
 After ``ABORT_GAP`` = 0 the count stands at 4 however long the gap, so a new
 value above 4 clears the flag later in that gap.
 
@@ -157,7 +157,7 @@ set clears ``F_ESCAPED``. A write to a command or window register
      - ``F_MANUAL``
      - RW
      - 0
-     - [31:0] frequency word. Every write also loads it into the NCO frequency F.
+     - [31:0] frequency word. Every write also loads the register's new value into the NCO frequency F, bytes that ``wstrb`` leaves included.
    * - 0x01C
      - ``EST_CMD``
      - WO
@@ -167,7 +167,7 @@ set clears ``F_ESCAPED``. A write to a command or window register
      - ``STATUS``
      - RO, [9] and [10] W1C
      - 0x100 in core reset, else 0
-     - [0] ``LOCK``. [1] ``EST_BUSY``. [2] ``EST_DONE``: the last run completed. [3] ``SEED_VALID``: the last completed run found a peak. [4] ``NO_PEAK``: the last completed run found none. [5] ``ABORTED``: the last run was aborted. [6] ``SEED_LOADED``: the last load of F came from a seed. [8] ``CORE_RESET``: the core is in reset. [9] ``LOCK_LOST``: ``LOCK`` was lost during a pass since the bit was last cleared (see Loss of lock). Release 1.0 has no bit 9 and reads it as 0. [10] ``F_ESCAPED``: a loop correction took F out of the seed span since the bit was last cleared (see Escape of F). Releases before 1.5 have no bit 10 and read it as 0.
+     - [0] ``LOCK``. [1] ``EST_BUSY``. [2] ``EST_DONE``: the last run completed, 0 from the start of a run until it ends. [3] ``SEED_VALID``: the last completed run found a peak. [4] ``NO_PEAK``: the last completed run found none. [5] ``ABORTED``: the last run was aborted, 0 from the start of a run until it ends. [6] ``SEED_LOADED``: the last load of F came from a seed. [8] ``CORE_RESET``: the core is in reset. [9] ``LOCK_LOST``: ``LOCK`` was lost during a pass since the bit was last cleared (see Loss of lock). Release 1.0 has no bit 9 and reads it as 0. [10] ``F_ESCAPED``: a loop correction took F out of the seed span since the bit was last cleared (see Escape of F). Releases before 1.5 have no bit 10 and read it as 0.
    * - 0x024
      - ``SPECTRA``
      - RO
@@ -220,8 +220,9 @@ there changes nothing. Every other response is OKAY unless stated below.
 The core works from its own copy of ``CTRL``, ``LOOP_GAIN``, ``RING``,
 ``LOCK_CFG`` and ``EST_CFG``. A write to any of these reloads the whole copy
 within 4 ``clk`` cycles of the write response. The estimator takes its own copy
-of ``MODULATION``, ``RING_TH``, ``SPECTRA_M1``, ``PEAK_TH`` and ``AUTO_SEED`` at
-the start of each run, so a change during a run applies to the next one.
+of ``MODULATION``, ``RING_TH``, ``SPECTRA_M1``, ``PEAK_TH``, ``ABORT_GAP`` and
+``AUTO_SEED`` when the core takes ``START``, or at the first group of a
+continuous run, so a change during a run applies to the next one.
 
 Twiddle table
 ~~~~~~~~~~~~~
@@ -256,13 +257,17 @@ Estimator runs
 
 The core takes ``START`` within 8 ``clk`` cycles of its write response, and the
 run begins with the first valid group after that. With ``CONTINUOUS`` set, a
-run also begins with any valid group that finds the estimator idle. A run waits
-for its first group without a time limit. It
+run also begins with any valid group that finds the estimator idle and no
+window access waiting. The first group after a core reset, taken at the third
+rising ``clk`` edge with ``rst_n`` high, opens no run. A run waits for its first
+group without a time limit. It
 takes ``SPECTRA_M1 + 1`` spectra and then sets ``EST_DONE``, ``SEED_VALID`` or
 ``NO_PEAK``, ``PEAK_BIN``, ``PEAK_VALUE`` and ``SEED``. The spectra of a run take
 fixed samples of the valid groups counted from the run's first group: spectrum
 n uses groups ``2960 n`` to ``2960 n + 511``. At full rate a spectrum therefore
-completes every 2,960 cycles, and ``SPECTRA`` counts them.
+completes every 2,960 cycles, and ``SPECTRA`` counts them. ``PEAK_BIN``,
+``PEAK_VALUE``, ``SEED`` and ``SPECTRA`` may read the run's values up to 8
+``clk`` cycles before ``EST_BUSY`` reads 0, and read them from then on.
 
 Once a run has its first group, and until its last sample is captured, it
 aborts when no valid group arrives for ``ABORT_GAP`` consecutive cycles.
@@ -271,12 +276,13 @@ them, with or without traffic, and window accesses work again. After the last
 sample the run finishes without further input.
 It then drops its partial spectra, sets ``ABORTED`` and leaves the results of
 the last completed run in place. The contents of the spectrum memory are
-undefined after an abort.
+undefined after an abort or a core reset, until a run completes.
 
 With ``AUTO_SEED`` set, a valid seed is loaded into F when ``LOCK`` is low, or
 when the seed differs from F by more than one bin (2^21 / ``LANES`` in the
 frequency word, as a signed 32-bit difference). Otherwise it is only reported
-in ``SEED``.
+in ``SEED``. The seed is loaded within 4 ``clk`` cycles after ``EST_BUSY``
+falls.
 
 Loss of lock
 ~~~~~~~~~~~~
@@ -352,6 +358,10 @@ Where requests meet
      - SLVERR, no effect, address unchanged
    * - ``START`` and a window access waiting in the same ``clk`` cycle
      - the window access is served first, the run starts after it
+   * - a valid group in continuous mode while a window access waits
+     - the access is served first, and the run begins with the first valid group after it
+   * - an ``SP_ADDR`` write and an ``SP_DATA`` read accepted in the same ``axil_clk`` cycle
+     - the read is served at the old address, and ``SP_ADDR`` then takes the written value
    * - ``F_MANUAL`` write and a seed load taking effect in the same ``clk`` cycle
      - F takes the ``F_MANUAL`` value, the seed is dropped and ``SEED_LOADED`` is 0
    * - ``F_MANUAL`` write and a loop correction in the same ``clk`` cycle
@@ -408,6 +418,16 @@ them. Software and the chip must not depend on one.
    * - a memory's read data and address where no port can see them
      - the capture buffers' read port while they are written, and the twiddle
        memory's address while it is not enabled
+   * - the core's configuration copy after a register reset alone
+     - any ``clk`` edge after ``axil_rst_n`` rises, up to 4 ``clk`` edges after
+       the second ``axil_clk`` edge with ``axil_rst_n`` high
+   * - a read of an address accepted after a write of it and before that
+       write's response
+     - the old or the new value
+   * - a read of ``STATUS`` (bits other than 9 and 10), ``SPECTRA``,
+       ``PEAK_BIN``, ``PEAK_VALUE``, ``F_CURRENT`` or ``SEED``
+     - the core's state at one ``clk`` edge from the one before the read is
+       accepted up to the one at which ``s_axil_rvalid`` rises
 
 Reset of one domain alone
 -------------------------
@@ -438,8 +458,8 @@ Core reset alone (``rst_n`` low):
   the core leaves reset and cannot rise within a window, so it cannot fall at
   the edge at which the reset ends;
 - after release the core loads its whole configuration copy from the
-  registers before the first group is taken, so traffic resumes with the
-  programmed modulation, gains and thresholds without a register write.
+  registers at the edge that takes the first group, so traffic resumes with
+  the programmed modulation, gains and thresholds without a register write.
 
 Register reset alone (``axil_rst_n`` low):
 
@@ -455,4 +475,6 @@ Register reset alone (``axil_rst_n`` low):
   edge, or at the latest one ``axil_clk`` edge after the register domain
   leaves reset. ``LOCK`` itself is not cleared, so it can read 1 at once;
 - after release the core reloads its configuration copy from the registers,
-  now at their reset values, so ``LOOP_EN`` reads and acts as 0.
+  now at their reset values, so ``LOOP_EN`` reads and acts as 0. The core takes
+  the whole copy at one ``clk`` edge, and each stage uses the new values from
+  that edge.

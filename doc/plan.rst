@@ -252,7 +252,9 @@ Lane 0's corrected symbol counts when v4 is set and, in 16APSK, r2 ≤ ``RING_TH
 Over a window of 2^``LOCK_WIN`` counted symbols the sums Scoh and Spow are
 formed. At the end of each window, lock = (256·Scoh > ``LOCK_TH``·Spow), and
 both sums restart. The flag takes its new value 4 cycles after the cycle in
-which the window's last counted symbol is in R4.
+which the window's last counted symbol is in R4. A ``LOCK_WIN`` lowered below
+the count of the window in progress ends that window at its next counted
+symbol.
 
 A pass ends with the valid input simply stopping, and the next pass can start
 at another offset. The flag must not carry over, so ``cr_lock`` counts the
