@@ -191,7 +191,8 @@ write_text $out_dir/layer_rc.tcl $rc_text
 
 # STAGE SETUP MARGINS
 # An endpoint whose setup slack at a stage is at least that stage's margin must still meet setup after
-# extraction at the slow corner. Repair at each stage aims at its margin.
+# extraction at the slow corner. Setup repair after the clock tree and after global route aims at that stage's
+# margin. Placement runs no setup repair, so its margin is only reported there.
 set period 8.333
 set margins {
     place 0.42 "Clocks are still ideal and wires estimated from placement. The built tree may spend up to
