@@ -32,6 +32,7 @@ FLOW_SDC = $(FUNC_SDC)
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
+-include flow/release_1_6.mk
 
 .PHONY: all tech synth equiv equiv-place check-cells check-cells-selftest early lock-design-bench vectors test ci FORCE
 all: synth check-cells

@@ -18,7 +18,21 @@ Release 1.5 (plan.rst, Release 1.5). It carries ``F_ESCAPED`` as
 reset, and replaces the trial's ``f_escaped`` testbench run with one written
 from interface.rst against the bench's own model of the loop. ``make
 release-1-5`` makes it in metal and vias on the 1.4 database (run r28). The
-RTL, model and locked testbench on main stay those of 1.4.
+RTL, model and locked testbench on main stay those of 1.4. Release 1.6 no
+longer needs the metal-only stage: ``make release-1-5`` and its checks stay
+outside ``make signoff`` and CI, and run at commit a351bc9.
+
+release_1_6.patch
+-----------------
+
+Release 1.6 (plan.rst, Release 1.6), applied after ``release_1_5.patch``. It
+judges the end of a run's sampling in R0, qualifies the window strobes with the
+request, wakes the estimator gate from the lane 0 group in R0 in continuous
+mode, takes a window answer only with the core out of reset, and raises
+``ID[15:8]`` to 4. The testbench gains the runs ``abort_end``,
+``twiddle_reset``, ``continuous_gap`` and ``window_core_reset``, and the model's
+generator the cases ``abort_end`` and ``twiddle_reset``, whose vectors the patch
+carries. ``make release-1-6`` lays the copy out by the whole flow.
 
 Trials
 ------

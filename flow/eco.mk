@@ -1,5 +1,6 @@
 # FUNCTIONAL ECO
-# A change stands as a patch in eco/, given as ECO_PATCH, to a copy of the sources. The copy is synthesized
+# A change stands as a patch in eco/, given as ECO_PATCH, to a copy of the sources. ECO_PATCH may list several
+# patches, applied in order. The copy is synthesized
 # with the release's own settings, and its changed cones are copied into the current routed database
 # (build/pnr/final.odb).
 ECO_PATCH ?=
@@ -37,7 +38,7 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/eco_source.sha
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_BASE_FILES) $(ECO_SRC)
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	for patch in $(ECO_PATCH); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
 	python3 scripts/eco_design.py $(ECO_SRC)
 
 # SYNTHESIS OF THE COPY
