@@ -33,20 +33,20 @@ signoff_step() {
 }
 
 step model python3 -m pytest -q model
-# Release 1.5 stands as a patch of these sources: it must apply, and its model tests pass
-step release-1-5-patch bash -c 'make eco-source ECO_PATCH=eco/release_1_5.patch ECO_DIR=build/ci_release_1_5 && python3 -m pytest -q build/ci_release_1_5/src/model'
-# Every RTL file changed since release 1.1 against its 1.1 version
-step equiv-release scripts/equiv_release.sh
-step function signoff_step signoff/siaya_cr.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
-step synthesis make synth
-step cells bash -c 'make check-cells && make check-cells-selftest'
-step placement make floorplan place
-step floorplan make floorplan-check
-step spares bash -c 'make spare-reach spare-reach-selftest SPARE_DEF=build/pnr/2_place.def'
+# Release 1.6 stands as two patches of these sources: they must apply, and the copy's model tests pass
+step release-1-6-patch bash -c 'make release-1-6-source && python3 -m pytest -q build/release_1_6/src/model'
+# Every RTL file of the copy changed since release 1.1 against its 1.1 version
+step equiv-release make release-1-6-equiv-release
+step function signoff_step signoff/siaya_cr_1_6.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step synthesis make release-1-6-synth
+step cells bash -c 'make release-1-6-check-cells CHECK_NETLISTS=build/release_1_6/synth/siaya_cr.v && make release-1-6-check-cells-selftest'
+step placement make release-1-6-floorplan release-1-6-place
+step floorplan make release-1-6-floorplan-check
+step spares bash -c 'make release-1-6-spare-reach release-1-6-spare-reach-selftest SPARE_DEF=build/release_1_6/pnr/2_place.def'
 step spare-map make eco-spare-map-selftest
-step resets bash -c 'make reset-paths && make reset-paths-selftest'
-step equivalence make equiv-place
-step early signoff_step signoff/siaya_cr.toml build/signoff/ci_early --early build/pnr/2_place.def
+step resets bash -c 'make release-1-6-reset-paths && make release-1-6-reset-paths-selftest'
+step equivalence make release-1-6-equiv-place
+step early signoff_step signoff/siaya_cr_1_6.toml build/signoff/ci_early --early build/release_1_6/pnr/2_place.def
 
 for name in "${failures[@]}"; do echo "failed: $name"; done
 echo "$passed passed, $failed failed"

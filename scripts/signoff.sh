@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds every result from the checkout, runs the sign-off command and the project's own checks, for release
-# 1.4 and then for release 1.5, its metal-only ECO.
+# Rebuilds release 1.6 from the checkout, runs the sign-off command and the project's own checks on it.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,8 +25,10 @@ step() {
 }
 
 # LAYOUT TO GDS
-# A failed build stops here: nothing after it could be judged.
-step build make tech synth floorplan place cts route finish gds handoff
+# The patched copy, its synthesis and the whole flow in build/release_1_6. A failed build stops here: nothing
+# after it could be judged.
+release=build/release_1_6
+step build make release-1-6
 if [ "$failed" -ne 0 ]; then
   echo "$passed passed, $failed failed"
   exit 1
@@ -35,81 +36,39 @@ fi
 
 # SIGN-OFF COMMAND
 # RELEASE=1 signs off with the release bars
-step signoff signoff run signoff/siaya_cr.toml -j 6 ${RELEASE:+--release}
+step signoff signoff run signoff/siaya_cr_1_6.toml -j 6 ${RELEASE:+--release}
 
 # OWN CHECKS
-# On the final routed database
-step lockstep make lockstep
-step equiv-release make equiv-release
+# On the final routed database. Lockstep against 1.1 does not apply, because 1.6 reads ID and STATUS, and ends
+# runs whose input stops just after the last sample, differently on purpose.
+step equiv-release make release-1-6-equiv-release
 step equiv-release-selftest make equiv-release-selftest
-step cells make check-cells CHECK_NETLISTS="build/synth/siaya_cr.v build/pnr/final.v"
-step cells-selftest make check-cells-selftest
-step equivalence make equiv-final
-step floorplan make floorplan-check
-step reset-paths bash -c "make reset-paths RESET_NETLIST=build/pnr/final.v && make reset-paths-selftest RESET_NETLIST=build/pnr/final.v"
-step clocks make clock-report
-step scan-shift make scan-shift NETLIST=build/pnr/final.v
-step reset-x make xcheck NETLIST=build/pnr/final.v
-step rc-correlation make rc-correlation
-step gap-crossings make gap-crossings
-step gap-crossings-selftest make gap-crossings-selftest
-step spare-reach make spare-reach
-step spare-reach-selftest make spare-reach-selftest
+step cells make release-1-6-check-cells CHECK_NETLISTS="$release/synth/siaya_cr.v $release/pnr/final.v"
+step cells-selftest make release-1-6-check-cells-selftest
+step equivalence make release-1-6-equiv-final
+step floorplan make release-1-6-floorplan-check
+step reset-paths make release-1-6-reset-paths release-1-6-reset-paths-selftest RESET_NETLIST=$release/pnr/final.v
+step clocks make release-1-6-clock-report
+step scan-shift make release-1-6-scan-shift NETLIST=$release/pnr/final.v
+step reset-x make release-1-6-xcheck NETLIST=$release/pnr/final.v
+step bench-sim make release-1-6-bench-sim
+step rc-correlation make release-1-6-rc-correlation
+step gap-crossings make release-1-6-gap-crossings
+step gap-crossings-selftest make release-1-6-gap-crossings-selftest
+step spare-reach make release-1-6-spare-reach
+step spare-reach-selftest make release-1-6-spare-reach-selftest
 step eco-spare-map-selftest make eco-spare-map-selftest
-step stage-margins make stage-margins
-step worst-paths make worst-paths
-step pictures make layout-image
-step handoff-check make handoff-check
-step lib-arcs make lib-arcs
-step handoff-selftest make handoff-check-selftest
-step lef-pins make lef-pins
-step lef-pins-selftest make lef-pins-selftest
+step stage-margins make release-1-6-stage-margins
+step worst-paths make release-1-6-worst-paths
+step pictures make release-1-6-layout-image
+step handoff-check make release-1-6-handoff-check
+step lib-arcs make release-1-6-lib-arcs
+step handoff-selftest make release-1-6-handoff-check-selftest
+step lef-pins make release-1-6-lef-pins
+step lef-pins-selftest make release-1-6-lef-pins-selftest
 # Power takes the nominal extraction that the margin step leaves behind
-step idle-power make idle-power POWER_SPEF=build/stage_margins/final_nominal.spef
-step breakdown make breakdown
-
-# RELEASE 1.5
-# The metal-only ECO of eco/release_1_5.patch on the 1.4 database, in build/release_1_5. A failed build stops
-# this part alone. Lockstep against 1.1 is left out, because 1.5 reads ID and STATUS differently on purpose.
-# The self-tests whose bad inputs are fixed files (cells, release proofs, spare mapping) run in the 1.4 part
-# alone.
-before=$failed
-step 1.5-build make release-1-5
-if [ "$failed" -eq "$before" ]; then
-  step 1.5-signoff signoff run signoff/siaya_cr_1_5.toml -j 6 ${RELEASE:+--release}
-  step 1.5-equiv-release make release-1-5-equiv-release
-  step 1.5-cells make release-1-5-cells
-  step 1.5-equivalence make release-1-5-equivalence
-  step 1.5-floorplan make release-1-5-floorplan
-  step 1.5-reset-paths make release-1-5-reset-paths
-  step 1.5-clocks make release-1-5-clocks
-  step 1.5-scan-shift make release-1-5-scan-shift
-  step 1.5-reset-x make release-1-5-reset-x
-  step 1.5-bench-sim make release-1-5-bench-sim
-  step 1.5-rc-correlation make release-1-5-rc-correlation
-  step 1.5-guides-selftest make release-1-5-guides-selftest
-  step 1.5-gap-crossings make release-1-5-gap-crossings
-  step 1.5-gap-crossings-selftest make release-1-5-gap-crossings-selftest
-  step 1.5-spare-reach make release-1-5-spare-reach
-  step 1.5-spare-reach-selftest make release-1-5-spare-reach-selftest
-  step 1.5-spares make release-1-5-spares
-  step 1.5-spares-selftest make release-1-5-spares-selftest
-  step 1.5-stage-margins make release-1-5-stage-margins
-  step 1.5-worst-paths make release-1-5-worst-paths
-  step 1.5-pictures make release-1-5-pictures
-  step 1.5-handoff-check make release-1-5-handoff-check
-  step 1.5-lib-arcs make release-1-5-lib-arcs
-  step 1.5-handoff-selftest make release-1-5-handoff-selftest
-  step 1.5-lef-pins make release-1-5-lef-pins
-  step 1.5-lef-pins-selftest make release-1-5-lef-pins-selftest
-  step 1.5-masks make release-1-5-masks
-  step 1.5-masks-selftest make release-1-5-masks-selftest
-  # Power takes the nominal extraction of the margin step, as for 1.4
-  step 1.5-idle-power make release-1-5-idle-power
-  step 1.5-breakdown make release-1-5-breakdown
-else
-  echo "release 1.5 was not built: its sign-off and checks did not run"
-fi
+step idle-power make release-1-6-idle-power POWER_SPEF=$release/stage_margins/final_nominal.spef
+step breakdown make release-1-6-breakdown
 
 for name in "${failures[@]}"; do echo "failed: $name"; done
 echo "$passed passed, $failed failed"
