@@ -19,7 +19,12 @@ spare cells and the metal-only ECO stage of release 1.4 (plan.rst, Release
 1.3 netlist and before the layout of the release. Rows R69 to R80 come from
 a review of the release 1.5 patch and its layout plan (plan.rst, Release 1.5),
 made by a reviewer who had no part in them, after a dry run of the cone and
-mapping steps and before the layout runs. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
+mapping steps and before the layout runs. Rows R81 and R82 are faults of
+release 1.5 shown by simulation at its ports, and rows R83 and R84 come from
+a review of every RTL unit for the same two causes (a decision taken from
+state that lags the input it judges, and a strobe or answer taken from
+crossing state that a reset of the other domain clears), made by a reviewer
+who had no part in the mends, on the 1.6 sources with the first two mends. Every fix below is now in the plan (plan.rst and interface.rst). The last column names the testbench run
 (``tb/siaya_cr_tb.sv``, selected by ``+test=NAME``) or the flow step that covers
 the row.
 
@@ -684,6 +689,46 @@ the row.
      - ``make release-1-5-lockstep``: 1.5 beside 1.4 in every bench run, with
        read data bits 8 and 10 left out of the compare.
      - run r28
+   * - R81
+     - A run whose input stops just after its last sample is aborted. With
+       ``SPECTRA_M1`` 0 and ``ABORT_GAP`` 1, exactly 512 groups and then none
+       read ``STATUS`` 0x020: the abort was allowed while a count of captured
+       spectra, six edges behind R0, had not reached the run's last, and the
+       gap count runs from R0. ``ABORT_GAP`` 1 to 5 failed, and 1 and 2 even
+       with three groups after the last sample.
+     - medium
+     - ``est_ctrl`` counts the run's groups in R0 on the capture's schedule,
+       and the abort needs the last sample's group still to come.
+     - ``test=abort_end``
+   * - R82
+     - A register reset alone at the ``clk`` edge at which ``est_ctrl`` enters
+       its write state wrote 0 into twiddle entry 0: the reset cleared the
+       request, address and data, and the state wrote at the next edge. Every
+       bin from 256 to 511 then read 0, and a carrier at bin −37 gave
+       ``PEAK_BIN`` 219 in place of 475 until software rewrote the table.
+     - high
+     - The twiddle write and the spectrum read need the request.
+     - ``test=twiddle_reset``
+   * - R83
+     - A continuous run that met exactly ``ABORT_GAP`` idle cycles after its
+       first group completed (``EST_DONE``, ``SPECTRA`` 1) in place of
+       aborting. The estimator's root gate wakes one edge after its terms,
+       ``est_busy`` rises only at the run's first edge, and the input port
+       was idle, so the run's second edge, the gap's first, was not clocked.
+     - medium
+     - The lane 0 group in R0 also wakes the gate in continuous mode.
+     - ``test=continuous_gap``
+   * - R84
+     - A core reset alone just after a ``TW_DATA`` write or ``SP_DATA`` read
+       was sent to the core answered OKAY and advanced ``TW_ADDR`` or
+       ``SP_ADDR`` without the access being served, when an odd number of
+       window accesses had completed since the last reset. The reset clears
+       the core's answer toggle before the register end's copy, and the
+       difference read as an answer.
+     - high
+     - The register end takes an answer only with the core out of reset, so
+       the access ends with SLVERR.
+     - ``test=window_core_reset``
 
 Two further cases of the second review did not hold. In the first, the
 estimator's root gate was thought to stop a run's clock once valid ended, so
@@ -716,3 +761,14 @@ against fanout, capacitance and antenna limits, leaf gates under the root
 gates, in shift and in capture, the idle share against the lower workload
 figure, the outline's utilization (about 51.7% against 54.9%), the shorter
 scan chains, and the SRAM, loop and IR budgets, which do not change.
+
+The review of release 1.6 also worked through cases that showed no fault:
+the first group taken at a run's first edge, runs of several spectra, a
+completion or abort in mid-count, back-to-back continuous runs, a core reset
+in a run, the completion and seed load against the results, the lock
+detector's pass end against its window, the F load and seed load across the
+resets, the capture buffers, FFT banks and accumulator write port (driven by
+estimator state alone), the configuration reload, ``START`` and ``F_MANUAL``
+near a core reset, and the sticky bits' clears. It also swept a register
+reset over the clock edges of a twiddle write on the mended sources, and
+only the written entry changed.

@@ -126,8 +126,8 @@ set clears ``F_ESCAPED``. A write to a command or window register
    * - 0x000
      - ``ID``
      - RO
-     - 0x4352_0304
-     - [31:16] 0x4352, [15:8] version 3 (2 in releases 1.1 to 1.4, 1 in release 1.0), [7:0] ``LANES``
+     - 0x4352_0404
+     - [31:16] 0x4352, [15:8] version 4 (3 in release 1.5, 2 in releases 1.1 to 1.4, 1 in release 1.0), [7:0] ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -152,7 +152,7 @@ set clears ``F_ESCAPED``. A write to a command or window register
      - ``EST_CFG``
      - RW
      - 0x0400_7007
-     - [3:0] ``SPECTRA_M1``: spectra per run minus one (1 to 16). [15:8] ``PEAK_TH``: peak share of the mean bin in 1/16. [31:16] ``ABORT_GAP``: cycles without a valid group that end a pass. They abort a run that waits for samples and clear the lock flag (0: neither).
+     - [3:0] ``SPECTRA_M1``: spectra per run minus one (1 to 16). [15:8] ``PEAK_TH``: peak share of the mean bin in 1/16. [31:16] ``ABORT_GAP``: cycles without a valid group that end a pass. They abort a run that has its first group and waits for further samples, and clear the lock flag (0: neither).
    * - 0x018
      - ``F_MANUAL``
      - RW
@@ -269,13 +269,14 @@ completes every 2,960 cycles, and ``SPECTRA`` counts them. ``PEAK_BIN``,
 ``PEAK_VALUE``, ``SEED`` and ``SPECTRA`` may read the run's values up to 8
 ``clk`` cycles before ``EST_BUSY`` reads 0, and read them from then on.
 
-Once a run has its first group, and until its last sample is captured, it
-aborts when no valid group arrives for ``ABORT_GAP`` consecutive cycles.
+Once a run has its first group, and until it has taken the group of its last
+sample, it aborts when no valid group arrives for ``ABORT_GAP`` consecutive
+cycles.
 ``EST_BUSY`` then reads 0 from at most 8 ``clk`` cycles after the last of
-them, with or without traffic, and window accesses work again. After the last
-sample the run finishes without further input.
-It then drops its partial spectra, sets ``ABORTED`` and leaves the results of
-the last completed run in place. The contents of the spectrum memory are
+them, with or without traffic, and window accesses work again. The aborted
+run drops its partial spectra, sets ``ABORTED`` and leaves the results of the
+last completed run in place. After the group of its last sample a run
+finishes without further input. The contents of the spectrum memory are
 undefined after an abort or a core reset, until a run completes.
 
 With ``AUTO_SEED`` set, a valid seed is loaded into F when ``LOCK`` is low, or
@@ -428,6 +429,10 @@ them. Software and the chip must not depend on one.
        ``PEAK_BIN``, ``PEAK_VALUE``, ``F_CURRENT`` or ``SEED``
      - the core's state at one ``clk`` edge from the one before the read is
        accepted up to the one at which ``s_axil_rvalid`` rises
+   * - a ``TW_DATA`` write that a reset of either domain cuts off
+     - entry ``TW_ADDR`` holds the written word or its old value, and no other
+       entry changes. After a core reset the response is SLVERR, also where
+       the core had already written the entry
 
 Reset of one domain alone
 -------------------------

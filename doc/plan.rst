@@ -1435,3 +1435,59 @@ release-1-5-lockstep`` runs the 1.5 RTL beside 1.4's in every bench run with
 read data bits 8 and 10 left out of the compare. ``make release-1-5-masks``
 fails where a layer other than Metal1 to Metal5 and Via1 to Via4 differs from
 1.4's GDS, and lists the masks that do.
+
+Release 1.6: estimator mends, laid out anew
+-------------------------------------------
+
+Release 1.6 keeps the function and register map of release 1.5 and mends
+four faults (design_review.rst, R81 to R84). ``ID[15:8]`` rises to 4, so
+that software can tell a block with the mends. The change stands as
+``eco/release_1_6.patch``, applied after ``eco/release_1_5.patch`` to a copy
+of the main sources, and ``make release-1-6`` lays the copy out by the whole
+flow in ``build/release_1_6``. It is a new layout, not a metal-only change:
+the first mend adds registers and a clock gate, every register stays on the
+scan chains, and the result is a full routed database with its own spare
+cells, from which the metal-only stage can start again. The outline, the
+signal pins and the TopMetal1 straps stay those of release 1.1
+(``make release-1-6-lef-pins``), and every mask changes.
+
+The mends
+~~~~~~~~~
+
+- End of sampling. A run can abort only until it has taken the group of its
+  last sample. ``est_ctrl`` judges this in R0, where the gap count judges the
+  input, by counting the run's groups on the capture's schedule: a 12-bit
+  place within the stride of 2,960 groups and a 4-bit spectrum count, and a
+  flag that falls when the group of sample 511 of spectrum ``SPECTRA_M1`` is
+  taken. These 17 registers, behind a clock gate of their own, replace the
+  5-bit count of captured spectra, which followed ``est_capture`` six edges
+  later.
+- Window strobes. The twiddle write and the spectrum read of a window access
+  need the window request as well as the state. A register reset alone clears
+  the request, its address and its data together, so a state that has
+  already moved on can no longer write a cleared word to a cleared address.
+- Estimator gate in continuous mode. A continuous run starts on the group in
+  R0, and ``est_busy`` rises only at that edge. The lane 0 group in R0 now
+  wakes the estimator's root gate as the input port does, so the run's second
+  edge, where the gap count may already count, is always clocked.
+- Window answer during a core reset. The core reset clears the core's answer
+  toggle before the register end's copy of it, and the difference read as an
+  answer. The register end now takes an answer only with the core out of
+  reset, so such an access ends with SLVERR.
+
+The testbench that signs off 1.6 is the patched copy, with four new runs
+(``abort_end``, ``twiddle_reset``, ``continuous_gap`` and
+``window_core_reset``), each of which fails on the sources without its mend.
+The locked testbench on main checks release 1.4's ``ID`` and stays as it is.
+
+Sign-off of 1.6
+~~~~~~~~~~~~~~~
+
+``signoff/siaya_cr_1_6.toml`` holds the locked limits and the own goals of
+1.2 to 1.5 (area, cells, ``power_mw``), with the patched copy as its design,
+so that the function group judges the 1.6 RTL, bench and netlists. Every own
+check of ``make signoff`` runs on the 1.6 database as ``make
+release-1-6-TARGET``. Release proofs against 1.1 run again on ``cr_lock``,
+``est_capture`` and ``cr_pkg``, whose function does not change, and leave out
+the files whose function changes on purpose (``make
+release-1-6-equiv-release``). Lockstep against 1.1 does not apply.
