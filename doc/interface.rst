@@ -374,7 +374,8 @@ Where requests meet
    * - any access while the core is in reset
      - plain registers work as usual, ``STATUS`` reads 0x100, a window access answers SLVERR with no effect, ``START`` and the ``F_MANUAL`` load are dropped (``F_MANUAL`` keeps the written value)
    * - a window access waiting when the core reset asserts
-     - SLVERR, no effect
+     - SLVERR, no effect (for a ``TW_DATA`` write that the core has already
+       served, see Outcomes left free)
    * - access in the first cycle after ``axil_rst_n`` rises
      - held, and accepted at the third rising ``axil_clk`` edge with ``axil_rst_n`` high
    * - access in the first cycle after ``rst_n`` rises
