@@ -49,3 +49,16 @@ RELEASE_1_6_LEFT_OUT = \
 release-1-6-equiv-release: release-1-6-source
 	scripts/equiv_release_patched.sh $(RELEASE_1_6_SRC)/rtl $(RELEASE_1_6_DIR)/equiv_release \
 	  $(RELEASE_1_6_PROOFS) $(RELEASE_1_6_LEFT_OUT)
+
+# EXTRA RULES AND TRIAL FILL
+# The kit's extra rules, and the density rules on a filled copy of the GDS, each in a sign-off run of its own
+.PHONY: release-1-6-extra-rules release-1-6-trial-fill
+
+release-1-6-extra-rules: release-1-6-source
+	$(SIGNOFF) run signoff/siaya_cr_1_6_extra.toml -j 6 --only drc --out $(RELEASE_1_6_DIR)/signoff_extra
+
+release-1-6-trial-fill: release-1-6-source
+	@mkdir -p $(RELEASE_1_6_DIR)/fill
+	$(KLAYOUT_PYTHON) scripts/trial_fill.py $(RELEASE_1_6_PNR_DIR)/final.gds $(RELEASE_1_6_DIR)/fill/siaya_cr_filled.gds \
+	  | tee $(RELEASE_1_6_DIR)/fill/trial_fill.log
+	$(SIGNOFF) run signoff/siaya_cr_1_6_fill.toml -j 6 --only drc --out $(RELEASE_1_6_DIR)/signoff_fill
