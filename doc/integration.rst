@@ -6,9 +6,11 @@ of the demodulator (one per polarization). These notes give what the chip top
 must meet and what it may assume when it places, connects, times, powers,
 fills and tests the block. Ports and registers are specified in interface.rst.
 Figures come from run r08 unless a row names another. Release 1.1 is an ECO of
-release 1.0, release 1.2 a new layout of the 1.1 function, and release 1.3
-the layout of 1.2 with a new floorplan of the north macro row. What each
-changes for the chip is listed at the end.
+release 1.0, release 1.2 a new layout of the 1.1 function, release 1.3
+the layout of 1.2 with a new floorplan of the north macro row, release 1.4 a
+new layout with spare cells, release 1.5 a metal-only ECO of 1.4, and release
+1.6 a new layout of the 1.5 function with four mends. What each changes for
+the chip is listed at the end.
 
 Outline and pins
 ----------------
@@ -718,3 +720,56 @@ What changes:
 
 The bench that signs off 1.5 is the patched copy of the 1.4 testbench
 (``eco/release_1_5.patch``), since the locked bench checks 1.4's ``ID``.
+
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the 1.5 function with four mends in the
+estimator control, the estimator's gate and the register block's window
+handshake, and ``ID`` version 4 (plan.rst, Release 1.6). It takes the place
+of 1.5 in the chip. Figures are from run r30.
+
+What does not change:
+
+- the outline, the core and the die, every signal pin by name, layer,
+  position and size, and the TopMetal1 straps and supply pieces (``make
+  release-1-6-lef-pins``, 328 of 328 shapes);
+- the register map but for ``ID``, the port behaviour in every case that
+  interface.rst fixes, the clock and reset ports with their rules, the modes
+  and the port budgets, which the block meets in both modes;
+- the supply plan and the IR-drop shares, with 0.063% (0.75 mV) static drop on the worse
+  rail;
+- the spare cells: 795 in 37 clusters, the 14 kinds of 1.4, every logic cell
+  within 300 µm of each kind (worst 277.3 µm), all free.
+
+What changes:
+
+- Every mask. The base layers are new, so the chip takes the 1.6 GDS whole,
+  and its fill over the block must be redone.
+- ``ID`` reads 0x4352_0404. A run whose input stops just after its last
+  sample now completes with any ``ABORT_GAP``, a reset of either domain
+  during a window access changes no twiddle entry but the one written, and a
+  core reset during a window access answers SLVERR (interface.rst, Outcomes
+  left free).
+- The netlist, SPEF and timing views, which ``make release-1-6`` writes into
+  ``build/release_1_6/handoff``. Against the 1.5 views at the slow corner no
+  arc or pin is added or removed. The minimum period of ``clk`` is 7.664 ns
+  (7.634 in 1.5) and that of ``axil_clk`` 6.730 ns (6.735). Input setup and
+  hold and output delays move by up to 0.75 ns, the most on the single-bit
+  handshake inputs (``s_axil_awvalid`` setup 0.602 ns in place of −0.144,
+  ``s_axis_tvalid`` setup 1.091 ns in place of 1.428). A top must time the
+  block again with the 1.6 views.
+- Power. Sign-off's ``power_mw`` is 31.60 mW (1.5: 32.23). The workload
+  standard-cell power and the idle share were not measured on 1.6 (run r30);
+  1.5 measured 38.155 mW and 3.21%.
+- Test. 2,981 scan flops in 8 chains of 372 or 373, stitched afresh by
+  location, so a pattern set generated for 1.5 does not fit.
+- Metal-only changes on 1.6 start from its database: ``make
+  release-1-6-eco-metal ECO_PATCH="eco/release_1_5.patch
+  eco/release_1_6.patch eco/NAME.patch"`` runs the stage in the 1.6 folder.
+  This has not been tried on 1.6.
+
+The bench that signs off 1.6 is the patched copy of the 1.4 testbench
+(``eco/release_1_5.patch`` and ``eco/release_1_6.patch``), since the locked
+bench checks 1.4's ``ID``.

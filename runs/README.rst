@@ -467,6 +467,37 @@ stage that measures them.
      - none
      - 0
      - 547,684 µm², 40,626 cells
+   * - r30a
+     - release 1.6 with the first two mends, new layout and whole sign-off:
+       SIGNOFF FAIL on the goals (no pending rows yet) and the record alone
+     - a9b721f and the first patch, not committed
+     - +1.021
+     - 0
+     - +0.099 (fast)
+     - none
+     - 0
+     - 547,773 µm², 40,859 cells
+   * - r30b
+     - release 1.6 with the four mends, new layout (the flow's own timing);
+       the first whole sign-off failed the two new cases in gate runs,
+       coverage and mutants, since the bench read the main cases folder
+     - 9615121
+     - +0.603 (flow)
+     - 0
+     - +0.100 (flow)
+     - none
+     - 
+     - 
+   * - r30
+     - release 1.6, whole sign-off with ``--record``: SIGNOFF OPEN on the area
+       and cell goals, 28 passed; every own check passes
+     - fe063e7
+     - +0.843
+     - 0
+     - +0.097 (fast)
+     - none
+     - 0
+     - 549,466 µm², 40,942 cells
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
@@ -494,12 +525,14 @@ release bars, and r23, the final commit from a clean checkout),
 ``r25_eco_metal.rst`` (the trial of the metal-only ECO stage),
 ``r26_clean.rst`` (release 1.4 from a clean checkout) and
 ``r28_release_1_5.rst`` (release 1.5, its four-state fix, review, ECO,
-sign-off and checks, and r29, both releases from a clean checkout). The placement pictures
+sign-off and checks, and r29, both releases from a clean checkout) and
+``r30_release_1_6.rst`` (release 1.6, its four mends, the review, the new
+bench runs, the new layout, sign-off and checks). The placement pictures
 are ``r01_place.png`` and ``r06_place.png``, and the routed block is
 ``r08_routed.png`` (release 1.0), ``r11_routed.png`` (release 1.1),
 ``r17_routed.png`` and ``r19_routed.png`` (release 1.2 before and after run
 r19) and ``r21_routed.png`` (release 1.3) and ``r24_routed.png`` (release
-1.4) and ``r28_routed.png`` (release 1.5), with the spare map
+1.4), ``r28_routed.png`` (release 1.5) and ``r30_routed.png`` (release 1.6), with the spare map
 ``r24_spare_map.png``, the trial ECO ``r25_eco_metal.png`` and the nets of
 the 1.5 ECO ``r28_eco_metal.png``. ``signoff.csv`` holds the figures of the last whole
 sign-off run, which its record check compares.
