@@ -289,7 +289,10 @@ CI of commit fe063e7 in a fresh clone with an empty home passed its 13
 steps in 58.5 minutes, beside the whole sign-off run and the idle-power
 build. The function step (lock, design, bench, mutants and coverage of the
 1.6 copy) took 3,185 s, most of it in the simulator's builds of the bench;
-the rest took under six minutes together.
+the rest took under six minutes together. A second CI run, of commit
+85a5440 with only the idle-power build beside it, passed the same 13 steps in
+59.0 minutes (function step 3,188 s), so the time is the bench's own and not
+the load's.
 
 Not run
 -------

@@ -44,10 +44,11 @@ siaya_cr-1-6: 28 passed; open: goals`: every check passes but the area
 and cell goals, which stand in `tb/pending` as at 1.4 and 1.5, so release 1.6
 is not signed off. The own checks of `make signoff` all pass on the 1.6
 database, except idle power, which was not measured on 1.6 (below). `make
-signoff` was not run from a clean checkout for 1.6. CI of commit fe063e7
-passed its 13 steps in 58.5 minutes, run beside a whole sign-off run and
-another simulator build, over its 20-minute aim: its function step took 53
-minutes, most of them in the simulator's builds of the larger bench.
+signoff` was not run from a clean checkout for 1.6. CI passed its 13 steps
+in 58.5 minutes (commit fe063e7, beside a whole sign-off run) and in 59.0
+minutes (commit 85a5440, beside one simulator build), over its 20-minute aim:
+its function step takes 53 minutes, most of them in the simulator's builds of
+the larger bench.
 
 Release 1.5's metal-only stage on the 1.4 database (`make release-1-5` and its
 `release-1-5-*` checks, `flow/eco.mk`, `signoff/siaya_cr_1_5.toml`) and the 1.4
