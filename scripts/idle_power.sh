@@ -48,11 +48,11 @@ EOF
 
 # SIMULATOR
 # A build takes minutes, so it is kept while its inputs are unchanged. -fno-localize avoids an internal
-# error of Verilator 5.046 on the bench. The compiler's default -Os took over 90 minutes on one file of the
-# release 1.6 bench, so the build uses -O1, as sign-off's own builds do.
+# error of Verilator 5.046 on the bench. On one file of the release 1.6 bench the compiler had not ended after
+# 90 minutes at its default -Os nor after an hour at -O1, and the whole run takes under half an hour at -O0.
 options="--binary -j 4 --timing -fno-localize -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
   --x-initial unique --x-assign unique --top-module siaya_cr_power
-  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O1 -MAKEFLAGS OPT_GLOBAL=-O1"
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0"
 digest=$( (echo "$options"; grep -v '^-' "$work/gate.f" | xargs cat) | sha256sum)
 if [ ! -x "$work/sim/siaya_cr_power" ] || [ "$(cat "$work/sim/inputs.sha" 2>/dev/null)" != "$digest" ]; then
   rm -rf "$work/sim"
