@@ -270,9 +270,9 @@ Each ran on its ``release-1-6`` target in ``build/release_1_6``:
    * - hand-off
      - 15 views; the top floorplan, GDS, SDC and port timing checks pass, the
        self-tests refuse their faulty copies; LEF pins 328 of 328
-   * - idle power, breakdown
-     - not measured: the gate-level build of the 1.6 bench ran over 90
-       minutes at -Os and over 45 at -O1 without ending (see Not run)
+   * - idle power
+     - 3.05% of a 37.342 mW workload (limit 15%), typical corner, nominal
+       extraction, built at -O0 (see Not run), 27.5 minutes in all
 
 Release 1.5 at a351bc9
 ----------------------
@@ -300,11 +300,11 @@ Not run
 - The bench in Verilator outside sign-off: two builds by hand had not ended
   after 49 and 98 minutes (one generated file compiled at ``-Os``). Sign-off's
   own Verilator builds ran every entry.
-- Idle power and the breakdown. The gate-level build with the 1.6 bench
-  compiled one generated file for over 90 minutes at the compiler's -Os,
-  beside the sign-off run, and was stopped; ``scripts/idle_power.sh`` now
-  builds at -O1, and that build had not ended after 45 minutes when the
-  session closed.
+- The breakdown of area and power by unit. The idle-power build with the
+  1.6 bench compiled one generated file for over 90 minutes at the
+  compiler's -Os and for an hour at -O1 without ending, and both were
+  stopped; ``scripts/idle_power.sh`` now builds at -O0, which measured the
+  idle power above.
 - ``make signoff`` from a clean checkout, the kit's extra DRC rules and a
   trial fill on the 1.6 GDS (the last two were started and stopped to give
   the sign-off run the machine).
