@@ -217,7 +217,7 @@ $(HANDOFF_DIR)/%_cells.txt: $(TECH_DIR)/%_cells.txt
 # run of a top against the flat block, each SDC in a session that lacks the files of this machine.
 HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
 OPENROAD = openroad -no_init -no_splash -exit
-HANDOFF_CHECK_ENV = PNR="$(PNR)" OPENROAD="$(OPENROAD)" PYTHON="$(PYTHON)" KLAYOUT_PYTHON="$(KLAYOUT_PYTHON)" \
+HANDOFF_CHECK_ENV = $(PNR_ENV) PNR="$(PNR)" OPENROAD="$(OPENROAD)" PYTHON="$(PYTHON)" KLAYOUT_PYTHON="$(KLAYOUT_PYTHON)" \
   LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map HANDOFF_LAYOUT=$(PNR_DIR)/final.odb FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   HANDOFF_VIEWS="$(notdir $(HANDOFF_VIEWS))"
 
@@ -277,26 +277,26 @@ BREAKDOWN_DIR = $(BUILD)/breakdown
 
 .PHONY: idle-power idle-power-selftest stage-margins rc-correlation rc-fit breakdown
 idle-power:
-	POWER_DIR=$(POWER_DIR) POWER_BENCH=$(POWER_BENCH) scripts/idle_power.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
+	$(PNR_ENV) POWER_DIR=$(POWER_DIR) POWER_BENCH=$(POWER_BENCH) scripts/idle_power.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
 
 # The check must reject the same run with its idle and workload windows swapped
 idle-power-selftest:
-	POWER_DIR=$(POWER_DIR) POWER_BENCH=$(POWER_BENCH) scripts/idle_power_selftest.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
+	$(PNR_ENV) POWER_DIR=$(POWER_DIR) POWER_BENCH=$(POWER_BENCH) scripts/idle_power_selftest.sh $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF)
 
 breakdown:
 	@mkdir -p $(BREAKDOWN_DIR)
-	BREAKDOWN_DEF=$(POWER_LAYOUT) BREAKDOWN_SPEF_TYP=$(BUILD)/stage_margins/final_nominal.spef \
+	$(PNR_ENV) BREAKDOWN_DEF=$(POWER_LAYOUT) BREAKDOWN_SPEF_TYP=$(BUILD)/stage_margins/final_nominal.spef \
 	  BREAKDOWN_SPEF_SLOW=$(BUILD)/stage_margins/final.spef BREAKDOWN_SAIF=$(POWER_DIR)/workload.saif \
 	  BREAKDOWN_SCOPE=siaya_cr_power/bench/dut BREAKDOWN_OUT=$(BREAKDOWN_DIR)/instances.tsv \
 	  $(OPENROAD) scripts/breakdown.tcl > $(BREAKDOWN_DIR)/breakdown.log 2>&1 || { tail -n 5 $(BREAKDOWN_DIR)/breakdown.log; exit 1; }
 	python3 scripts/breakdown.py $(BREAKDOWN_DIR)/instances.tsv | tee $(BREAKDOWN_DIR)/breakdown.txt
 
 stage-margins:
-	$(PYTHON) scripts/stage_margins.py --router "$(PNR)" --margins $(TECH_DIR)/margins.tcl --out $(BUILD)/stage_margins \
+	$(PNR_ENV) $(PYTHON) scripts/stage_margins.py --router "$(PNR)" --margins $(TECH_DIR)/margins.tcl --out $(BUILD)/stage_margins \
 	  $(STAGE_DATABASES) $(FINAL_DEF)
 
 rc-correlation:
-	$(PYTHON) scripts/rc_correlation.py --router "$(PNR)" --out $(BUILD)/rc_correlation $(ROUTED_DATABASE) $(ROUTED_DEF)
+	$(PNR_ENV) $(PYTHON) scripts/rc_correlation.py --router "$(PNR)" --out $(BUILD)/rc_correlation $(ROUTED_DATABASE) $(ROUTED_DEF)
 
 rc-fit:
 	$(PYTHON) scripts/rc_fit.py --layer-rc $(TECH_DIR)/layer_rc.tcl --dir $(BUILD)/rc_correlation --def $(ROUTED_DEF)
@@ -308,7 +308,7 @@ GAP_DIR = $(BUILD)/gap_crossings
 .PHONY: gap-crossings gap-crossings-selftest
 gap-crossings:
 	@mkdir -p $(GAP_DIR)
-	LAYOUT=$(ROUTED_DATABASE) OUT=$(GAP_DIR)/grid.txt $(PNR) scripts/gap_grid.tcl > $(GAP_DIR)/grid.log 2>&1 || \
+	$(PNR_ENV) LAYOUT=$(ROUTED_DATABASE) OUT=$(GAP_DIR)/grid.txt $(PNR) scripts/gap_grid.tcl > $(GAP_DIR)/grid.log 2>&1 || \
 	  { tail -n 5 $(GAP_DIR)/grid.log; exit 1; }
 	$(PYTHON) scripts/gap_crossings.py --grid $(GAP_DIR)/grid.txt --segments $(BUILD)/rc_correlation/segments.txt \
 	  --paths $(BUILD)/rc_correlation/paths.tsv --def $(ROUTED_DEF) --out $(GAP_DIR)/detours.tsv --fail-on-worst \

@@ -34,7 +34,7 @@ def plain(name):
 
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-parser.add_argument("--layer-rc", default="build/tech/layer_rc.tcl")
+parser.add_argument("--layer-rc", required=True, help="layer_rc.tcl of the technology set-up")
 parser.add_argument("--tech-lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
 parser.add_argument("--dir", default="build/rc_correlation", help="the correlation's outputs")
 parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF, for its units")

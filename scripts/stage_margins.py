@@ -27,7 +27,7 @@ def fail(message):
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--router", required=True, help="the router's command line, which runs a Tcl file")
 parser.add_argument("--openroad", default="openroad -no_init -exit")
-parser.add_argument("--margins", default="build/tech/margins.tcl")
+parser.add_argument("--margins", required=True, help="margins.tcl of the technology set-up")
 parser.add_argument("--out", default="build/stage_margins")
 parser.add_argument("--worst", type=int, default=10, help="endpoints listed")
 parser.add_argument("place", help="placement database")
