@@ -498,6 +498,16 @@ stage that measures them.
      - none
      - 0
      - 549,466 µm², 40,942 cells
+   * - r31
+     - ``make signoff`` from a clean checkout: 1.6 rebuilt to the same DEF,
+       SIGNOFF OPEN on the area and cell goals, 29 steps passed
+     - 3795868
+     - +0.843
+     - 0
+     - +0.097 (fast)
+     - none
+     - 0
+     - 549,466 µm², 40,942 cells
 
 Records: ``r01_trial_placement.rst`` (first placement of the full RTL, and the
 constraint fault it showed), ``r02_lanes.rst`` (choice of ``LANES``),
@@ -527,7 +537,9 @@ release bars, and r23, the final commit from a clean checkout),
 ``r28_release_1_5.rst`` (release 1.5, its four-state fix, review, ECO,
 sign-off and checks, and r29, both releases from a clean checkout) and
 ``r30_release_1_6.rst`` (release 1.6, its four mends, the review, the new
-bench runs, the new layout, sign-off and checks). The placement pictures
+bench runs, the new layout, sign-off and checks) and ``r31_clean.rst``
+(release 1.6 from a clean checkout, with its breakdown by class and unit).
+The placement pictures
 are ``r01_place.png`` and ``r06_place.png``, and the routed block is
 ``r08_routed.png`` (release 1.0), ``r11_routed.png`` (release 1.1),
 ``r17_routed.png`` and ``r19_routed.png`` (release 1.2 before and after run

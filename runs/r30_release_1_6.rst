@@ -304,9 +304,9 @@ Not run
   1.6 bench compiled one generated file for over 90 minutes at the
   compiler's -Os and for an hour at -O1 without ending, and both were
   stopped; ``scripts/idle_power.sh`` now builds at -O0, which measured the
-  idle power above.
-- ``make signoff`` from a clean checkout, the kit's extra DRC rules and a
-  trial fill on the 1.6 GDS (the last two were started and stopped to give
-  the sign-off run the machine).
+  idle power above. Run r31 ran the breakdown.
+- ``make signoff`` from a clean checkout (run r31 ran it), the kit's extra
+  DRC rules and a trial fill on the 1.6 GDS (the last two were started and
+  stopped to give the sign-off run the machine).
 - A metal-only ECO on the 1.6 database.
 - Lockstep against 1.1, which does not apply to 1.6.

@@ -43,8 +43,11 @@ Its figures are from commit fe063e7 (run r30). Sign-off gives `SIGNOFF OPEN
 siaya_cr-1-6: 28 passed; open: goals`: every check passes but the area
 and cell goals, which stand in `tb/pending` as at 1.4 and 1.5, so release 1.6
 is not signed off. The own checks of `make signoff` all pass on the 1.6
-database; idle power is 3.05% of a 37.34 mW workload. `make
-signoff` was not run from a clean checkout for 1.6. CI passed its 13 steps
+database; idle power is 3.05% of a 37.34 mW workload. `make signoff` from
+a clean checkout of commit 3795868 rebuilt the same DEF, gave the same
+sign-off result and passed all 29 of its steps in 104 minutes (run r31,
+runs/r31_clean.rst, which also gives the breakdown of area and power by
+class and unit). CI passed its 13 steps
 in 58.5 minutes (commit fe063e7, beside a whole sign-off run) and in 59.0
 minutes (commit 85a5440, beside one simulator build), over its 20-minute aim:
 its function step takes 53 minutes, most of them in the simulator's builds of
@@ -118,9 +121,8 @@ Open at 1.6:
   pins and macros.
 - CI takes about an hour where it aims at 20 minutes, since the bench with
   the four new runs builds slowly in the simulator.
-- `make signoff` has not been run from a clean checkout for 1.6, and the
-  kit's extra DRC rules and a trial fill have not been run on the 1.6 GDS
-  (both were stopped to give the sign-off run the machine).
+- the kit's extra DRC rules and a trial fill have not been run on the 1.6
+  GDS (both were stopped to give the sign-off run the machine).
 - the bench that signs off 1.6 is the patched copy, which no lock holds.
 - four mutants that no test can catch (tb/README.rst, Known survivors).
 - a metal-only ECO on the 1.6 database has not been tried.
