@@ -105,9 +105,16 @@ buffers, hold cells and the 795 spares) take 67,762 µm² and 8.878 mW. The
 worst setup slack of a unit at the slow corner is lane 3's, +0.670 ns, the
 stage-margin step's final worst endpoint.
 
+CI
+--
+
+``.ci/run`` of commit 3795868 in a fresh clone with an empty home folder,
+alone on the machine after the rebuild, passed its 13 steps in 46.3
+minutes; the function step (lock, design, bench, mutants and coverage of the
+1.6 copy) took 2,481 s, and the other twelve 291 s together.
+
 Not run
 -------
 
-- CI on this commit: see runs/README.rst.
 - The kit's extra DRC rules and a trial fill on the 1.6 GDS, and a
   metal-only ECO on the 1.6 database.

@@ -49,9 +49,10 @@ sign-off result and passed all 29 of its steps in 104 minutes (run r31,
 runs/r31_clean.rst, which also gives the breakdown of area and power by
 class and unit). CI passed its 13 steps
 in 58.5 minutes (commit fe063e7, beside a whole sign-off run) and in 59.0
-minutes (commit 85a5440, beside one simulator build), over its 20-minute aim:
-its function step takes 53 minutes, most of them in the simulator's builds of
-the larger bench.
+minutes (commit 85a5440, beside one simulator build), and in 46.3 minutes
+alone (commit 3795868, run r31), over its 20-minute aim: its function step
+takes 41 to 53 minutes, most of them in the simulator's builds of the larger
+bench.
 
 Release 1.5's metal-only stage on the 1.4 database (`make release-1-5` and its
 `release-1-5-*` checks, `flow/eco.mk`, `signoff/siaya_cr_1_5.toml`) and the 1.4
@@ -119,7 +120,7 @@ Open at 1.6:
   runs/r24_spares.rst): the 795 spare cells (12,890 µm²), the buffers that the
   fanout limit of 8 asks for, about 1,000 hold and delay cells, and the drop-in
   pins and macros.
-- CI takes about an hour where it aims at 20 minutes, since the bench with
+- CI takes 46 to 59 minutes where it aims at 20, since the bench with
   the four new runs builds slowly in the simulator.
 - the kit's extra DRC rules and a trial fill have not been run on the 1.6
   GDS (both were stopped to give the sign-off run the machine).
